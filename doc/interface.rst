@@ -1,0 +1,562 @@
+.. ======================================================================
+.. interface.rst    Ports, fields, ring frames and registers
+.. ======================================================================
+
+==========================
+Clingfish-FTC interface
+==========================
+
+This document defines everything that can be seen at the ports of
+``flow_classifier`` and of its partition ``tree_engine``: signals, fields,
+ring frames, registers, counters and the outcome wherever two requests can
+meet. It is written to verify from. Figures that depend on the tree depth
+are given for ``TREE_DEPTH`` = D, with D = 14 planned and 12 to 16 accepted.
+
+1. Clocks and conventions
+=========================
+
+1.1 Clocks
+----------
+
+The design has two clocks, listed in the table below. They are
+asynchronous to each other.
+
+=============  ==========  ==========================================
+Clock          Frequency   Domain
+=============  ==========  ==========================================
+``clk``        1.0 GHz     descriptors, records, engines, verdicts
+``ring_clk``   100 MHz     register ring
+=============  ==========  ==========================================
+
+All transfers are sampled at the rising edge. A cycle is numbered by the
+edge that ends it. Every port of ``flow_classifier`` except the clocks and
+resets is driven from or sampled by a register at the pin.
+
+1.2 Transfers
+-------------
+
+A descriptor is transferred at a ``clk`` edge at which ``desc_valid`` and
+``desc_ready`` are both high. The parser must hold ``desc_valid`` and
+``desc_data`` until the transfer. ``desc_ready`` is never high in two
+consecutive cycles, so at most one descriptor is taken every two cycles.
+
+A ring byte is taken at a ``ring_clk`` edge at which ``ring_in_valid`` and
+``ring_in_ready`` are both high. A byte offered while ``ring_in_ready`` is
+low is ignored. The ring has no other flow control.
+
+The verdict stream has no ready. A verdict is delivered at each ``clk``
+edge at which ``verdict_valid`` is high.
+
+2. Ports of flow_classifier
+===========================
+
+The top-level ports are listed below.
+
+=====================  =====  ======  ===========  ==============================================
+Port                   Dir    Width   Clock        Function
+=====================  =====  ======  ===========  ==============================================
+``clk``                in     1       .            core clock
+``rst_n``              in     1       async        core reset, active low
+``desc_valid``         in     1       ``clk``      descriptor valid
+``desc_ready``         out    1       ``clk``      descriptor ready
+``desc_data``          in     112     ``clk``      descriptor, section 3
+``verdict_valid``      out    1       ``clk``      verdict valid
+``verdict_data``       out    32      ``clk``      verdict, section 4
+``ring_clk``           in     1       .            ring clock
+``ring_rst_n``         in     1       async        ring reset, active low
+``ring_in_valid``      in     1       ``ring_clk`` ring byte valid
+``ring_in_data``       in     8       ``ring_clk`` ring byte
+``ring_in_ready``      out    1       ``ring_clk`` ring accepts bytes
+``ring_out_valid``     out    1       ``ring_clk`` ring byte valid
+``ring_out_data``      out    8       ``ring_clk`` ring byte
+``scan_en``            in     1       .            scan shift enable, 0 in ``func``
+``test_mode``          in     1       .            test mode, 0 in ``func``
+``scan_in``            in     9       .            scan chain inputs
+``scan_out``           out    9       .            scan chain outputs
+=====================  =====  ======  ===========  ==============================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan
+outputs are driven low until the chains are stitched in the layout.
+
+3. Descriptor
+=============
+
+The descriptor fields are listed below. Bits 111:100 are ignored.
+
+========  ============  ====================================================
+Bits      Field         Meaning
+========  ============  ====================================================
+10:0      slot          flow slot from the upstream flow table
+11        start         first packet of a flow in this slot
+19:12     protocol      IP protocol
+35:20     src_port      source port
+51:36     dst_port      destination port
+67:52     length        packet length in bytes
+83:68     timestamp     free-running time stamp, modulo 2^16
+99:84     tag           packet tag, returned in the verdict
+111:100   reserved      ignored
+========  ============  ====================================================
+
+3.1 Flow record
+---------------
+
+The top holds one record for each of the 2,048 slots. A record holds the
+fields below. Widths are in bits.
+
+==============  =====  =====================================================
+Field           Width  Meaning
+==============  =====  =====================================================
+valid           1      the record belongs to a flow
+failed          1      an uncorrectable error was met, section 3.3
+count           3      packets seen, saturating at 7
+min_length      16     smallest length of packets 1 to 4
+max_length      16     largest length of packets 1 to 4
+sum_length      18     sum of the lengths of packets 1 to 4
+min_gap         16     smallest inter-arrival time of packets 1 to 4
+max_gap         16     largest inter-arrival time of packets 1 to 4
+last_time       16     time stamp of the last packet counted
+==============  =====  =====================================================
+
+The inter-arrival time of a packet is its time stamp minus ``last_time``,
+modulo 2^16.
+
+3.2 Record update
+-----------------
+
+Each transferred descriptor updates the record of its slot as follows.
+
+* A descriptor with ``start`` set, or whose record is not valid, opens the
+  record: valid 1, failed 0, count 1, minimum, maximum and sum equal to its
+  length, ``min_gap`` 0xFFFF, ``max_gap`` 0, ``last_time`` its time stamp.
+* Otherwise, if the record is failed, the record is unchanged.
+* Otherwise, if the count is 4 or more, only the count is incremented,
+  saturating at 7.
+* Otherwise the count is incremented, the length is folded into minimum,
+  maximum and sum, the inter-arrival time into ``min_gap`` and
+  ``max_gap``, and ``last_time`` takes the time stamp.
+
+Comparisons are unsigned. The descriptor whose update brings the count from
+3 to 4 is the trigger. It produces exactly one verdict. No other descriptor
+produces a verdict.
+
+The trigger's feature vector holds eight 16-bit features, feature k in bits
+16k+15:16k of ``vector_features``:
+
+=====  ==========================================================
+k      Feature
+=====  ==========================================================
+0      protocol of the trigger, zero-extended
+1      source port of the trigger
+2      destination port of the trigger
+3      ``min_length`` after the update
+4      ``max_length`` after the update
+5      ``sum_length`` after the update, shifted right by two
+6      ``min_gap`` after the update
+7      ``max_gap`` after the update
+=====  ==========================================================
+
+Descriptors of one slot may arrive two cycles apart. Each descriptor sees
+the record as left by every descriptor of its slot transferred before it,
+whatever the spacing.
+
+3.3 Record memory errors
+------------------------
+
+The record is stored as four 32-bit words, each with a (39,32) SEC-DED
+code. The code is an extended Hamming code. Its 38 Hamming positions are
+numbered 1 to 38. Check bit j (j = 0 to 5) stands at position 2^j, and data
+bits 0 to 31 fill the other positions in increasing order (data bit 0 at
+position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9 and so on). Check
+bit j is the XOR of the data bits whose position has bit j set. The stored
+39-bit word holds the data in bits 31:0, check bits 0 to 5 in bits 37:32 and,
+in bit 38, the XOR of bits 37:0.
+
+On a read, the syndrome is the 6-bit XOR of the position numbers of all
+Hamming bits that are set, and the overall parity is the XOR of all 39
+bits. Overall parity 1 is a single-bit error: it is in bit 38 when the
+syndrome is 0, otherwise at the syndrome's position, and is corrected. A
+syndrome above 38 with overall parity 1, or a nonzero syndrome with overall
+parity 0, is an uncorrectable error.
+
+On the read of a record:
+
+* A word with a single-bit error is corrected. The update uses the
+  corrected record, and the corrected record is written back. The counter
+  ``REC_CORRECTED`` is incremented once for the descriptor.
+* A word with an uncorrectable error marks the record failed. The counter
+  ``REC_UNCORRECTABLE`` is incremented once for the descriptor. The record
+  is written back with valid 1, failed 1 and all other fields zero, unless
+  the descriptor has ``start`` set, which opens the record as usual.
+  A failed record gives no verdict until its slot's next ``start``.
+
+A descriptor transferred two or four cycles after an earlier descriptor of
+its slot takes that descriptor's result from the pipeline, reads nothing
+from the memory and meets no error. One transferred six or more cycles
+after the last earlier descriptor of its slot reads the memory.
+
+Errors are injected through the registers ``REC_FLIP0`` to ``REC_FLIP3``
+(section 6.3). A nonzero mask in ``REC_FLIPn`` is XORed into the next word
+written to record memory n, by a descriptor or by the clearing sweep, and
+the register then returns to zero.
+
+3.4 Clearing sweep
+------------------
+
+After the core reset ends, the top writes every record invalid. This takes
+4,096 cycles. ``desc_ready`` stays low until the sweep has finished.
+
+4. Verdict
+==========
+
+The verdict fields are listed below.
+
+========  ============  ====================================================
+Bits      Field         Meaning
+========  ============  ====================================================
+15:0      tag           tag of the trigger descriptor
+18:16     class         winning class, 0 when unknown
+24:19     margin        winning sum minus the next largest, 0 when unknown
+25        unknown       the verdict could not be formed, section 5.4
+27:26     engine        index of the engine that formed the verdict
+31:28     zero          always 0
+========  ============  ====================================================
+
+Verdicts leave in the order of their triggers. ``verdict_valid`` can be high
+in consecutive cycles.
+
+4.1 Latency and rate
+--------------------
+
+The trigger latency counts from the edge at which the trigger is
+transferred to the edge at which its verdict is launched on
+``verdict_data``. Without contention it is 17 + D cycles (31 at D = 14).
+The bound is 18 + D cycles. Contention means that the engine named by the
+round-robin pointer has not yet taken the previous vector; with triggers
+at most one every two cycles and node writes pending, there is none.
+
+Triggers are dispatched to engines 0, 1, 2, 3, 0, ... in turn. An engine
+takes one vector every eight cycles, so four engines sustain one trigger
+every two cycles, 500 verdicts per 1,000 cycles.
+
+The pipeline edges are listed below, counted from the transfer at edge 0.
+
+===============  =====================================================
+Edge             Step
+===============  =====================================================
+0                descriptor in the input register
+1                record read
+2, 3, 4          raw, corrected and updated record with features
+5                dispatch register drives the vector bus
+6                engine input register
+7 + t + L        tree t reads level L
+14 + D           leaf sums accumulated
+15 + D           class select
+16 + D           engine result register
+17 + D           verdict output register
+===============  =====================================================
+
+5. Tree engine
+==============
+
+5.1 Node memory
+---------------
+
+Each engine holds D levels of 256 words of 34 bits. The root of tree t
+(t = 0 to 7) is word t of level 0. An interior node word holds the fields
+below.
+
+========  ============  ====================================================
+Bits      Field         Meaning
+========  ============  ====================================================
+33:28     spare         written 0
+27        check         even parity over bits 26:0
+26        leaf          0 for an interior node
+25:23     feature       index k of the feature compared
+22:7      threshold     16-bit threshold
+6:0       pointer       child pair pointer
+========  ============  ====================================================
+
+A leaf has bit 26 set, bits 25:24 zero (ignored when read) and eight 3-bit
+class weights in bits 23:0, class k in bits 3k+2:3k. Bits 33:27 are as in
+an interior node.
+
+5.2 Walk
+--------
+
+The walk of tree t starts at word t of level 0. At an interior node of
+level L the walk continues at word {pointer, 1} of level L+1 when feature k
+is greater than or equal to the threshold (unsigned), and at word
+{pointer, 0} otherwise. A walk that reads a leaf ends with its weights, and
+the deeper levels are not read for it.
+
+5.3 Class select
+----------------
+
+The weights of the eight trees' leaves are summed per class into eight sums
+(0 to 56). The class is the one with the largest sum, ties going to the
+lower class. The margin is that sum minus the largest sum among the other
+seven classes.
+
+5.4 Unknown verdicts
+--------------------
+
+A verdict is unknown, with class 0 and margin 0, when any walk of its
+vector:
+
+* read a word whose bits 27:0 have odd parity (counter ``PARITY_ERRORS``),
+* or read an interior node at level D - 1 (counter ``FORMAT_ERRORS``).
+
+Each counter is incremented once for each vector that met its condition.
+A walk goes on after a parity error as the word read directs.
+
+6. Register ring
+================
+
+The ring passes through five stops in a fixed order: the top's stop
+(stop 0), then the stops of engines 0 to 3 (stops 1 to 4), then
+``ring_out``. Each stop delays a byte by a fixed number of ``ring_clk``
+cycles, and the order of bytes is kept.
+
+6.1 Frames
+----------
+
+A frame is ten bytes, sent in the order below. Bytes may be sent with gaps
+(``ring_in_valid`` low) between them. After a ring reset every stop expects
+byte 0 of a new frame.
+
+=====  ==================  ==================================================
+Byte   Field               Meaning
+=====  ==================  ==================================================
+0      hop                 stops to pass before the target
+1      command             bit 7 broadcast, bit 6 tag, bits 5:4 zero,
+                           bits 3:0 opcode
+2, 3   address             16 bits, byte 2 most significant
+4..8   data                40 bits, byte 4 most significant
+9      status              0 when sent, written by the stops
+=====  ==================  ==================================================
+
+Each stop passes byte 0 on decremented by one, modulo 256. A stop acts on a
+frame whose hop byte it receives as 0. With the broadcast bit set, every
+engine stop acts and the top's stop does not, whatever the hop byte.
+
+The opcodes are listed below.
+
+======  ==============  =====================================================
+Code    Name            Action
+======  ==============  =====================================================
+0       NOP             no stop acts
+1       REG_READ        read the register at the address
+2       REG_WRITE       write data bits 39:0 to the register at the address
+3       NODE_WRITE      engines only: write a node word, section 6.4
+other   .               answered with status ERROR
+======  ==============  =====================================================
+
+A broadcast REG_READ, and a NODE_WRITE to the top's stop, are answered with
+ERROR.
+
+6.2 Status and retry
+--------------------
+
+A stop that acts writes its status into byte 9 when its code is greater than
+the code already there, so a broadcast returns the worst status of the four
+engines. The codes are listed below.
+
+======  ============  ======================================================
+Code    Name          Meaning
+======  ============  ======================================================
+0       NONE          no stop acted
+1       DONE          the command has been executed; a read returns its data
+2       BUSY          taken or still in progress; send the same frame again
+3       NOT_READY     the core is in reset
+4       ERROR         unknown opcode or address, or a forbidden broadcast
+======  ============  ======================================================
+
+Each stop holds one command. A frame that a stop acts on is handled as
+follows.
+
+* While the core is in reset, the answer is NOT_READY, and the stop drops
+  any command it holds.
+* While the held command is in progress, the answer is BUSY, and the frame
+  is not taken.
+* When the held command is complete and the frame repeats it (same opcode,
+  tag and address, and for writes the same data), the answer is DONE, or
+  ERROR if the command failed. A REG_READ has its data bytes replaced by the
+  register's value. The command is not executed again.
+* Otherwise the frame is taken as a new command, the answer is BUSY, and the
+  data bytes pass unchanged.
+
+The ring master therefore sends each command until it is answered with DONE,
+NOT_READY or ERROR, and toggles the tag between commands, so that two equal
+commands in a row are executed twice. A command completes in a few
+``ring_clk`` cycles, except a NODE_WRITE during traffic, which waits for an
+issue cycle in which no vector waits (section 7.2).
+
+6.3 Registers
+-------------
+
+Registers are 40 bits wide in the frame. Unused bits read 0 and are ignored
+when written. Writing a counter clears it, whatever the data. Counters of
+32 bits wrap, and counters of 16 bits saturate at 0xFFFF. All registers are
+in the ``clk`` domain and are cleared by the core reset. An address not
+listed is answered with ERROR.
+
+The top's stop (stop 0) holds the registers below.
+
+=========  =====================  =====  =====================================
+Address    Name                   Bits   Content
+=========  =====================  =====  =====================================
+0x0000     ID                     32     0xCF70 in 31:16, revision in 15:8
+                                         (1 in the base revision), D in 7:0
+0x0001     STATUS                 1      bit 0: sweep finished
+0x0010     DESCRIPTORS            32     descriptors transferred
+0x0011     TRIGGERS               32     triggers
+0x0012     VERDICTS               32     verdicts delivered
+0x0013     REC_CORRECTED          16     descriptors with a corrected read
+0x0014     REC_UNCORRECTABLE      16     descriptors with an uncorrectable read
+0x0020     REC_FLIP0 .. 3         39     error injection masks of record
+ .. 0x0023                               memories 0 to 3, section 3.3
+=========  =====================  =====  =====================================
+
+Each engine's stop (stops 1 to 4) holds the registers below.
+
+=========  =====================  =====  =====================================
+Address    Name                   Bits   Content
+=========  =====================  =====  =====================================
+0x0000     ID                     32     0xCF7E in 31:16, revision in 15:8,
+                                         D in 7:0
+0x0010     VECTORS                32     vectors taken
+0x0011     PARITY_ERRORS          16     vectors that read a word with a
+                                         parity error
+0x0012     FORMAT_ERRORS          16     vectors with an interior node at the
+                                         last level
+0x0020     NODE_FLIP              34     error injection mask, section 6.4
+=========  =====================  =====  =====================================
+
+The ID registers are read only. A write to them is answered with ERROR.
+
+6.4 Node writes
+---------------
+
+A NODE_WRITE carries the level in address bits 11:8, the word address in
+bits 7:0 and the node fields (bits 26:0 of the word) in data bits 26:0.
+Other address and data bits must be 0. A level of D or more is answered
+with ERROR. The engine forms the stored word: bits 26:0 from the frame,
+bit 27 their even parity, bits 33:28 zero. A nonzero ``NODE_FLIP`` is XORed
+into the stored word of the next NODE_WRITE, and the register then returns
+to zero. This is how node memory errors are injected.
+
+A broadcast NODE_WRITE loads the same word into all four engines, which
+round-robin dispatch requires.
+
+7. Where requests meet
+======================
+
+7.1 Descriptors of one slot
+---------------------------
+
+Descriptors of one slot are applied in transfer order, at any spacing the
+ready signal allows (section 3.2).
+
+7.2 Node writes and walks
+-------------------------
+
+A node write travels down the engine's pipeline in an issue cycle in which
+no vector waits. It therefore never takes an issue cycle from a vector, and
+never changes the latency of a trigger. A vector's eight walks issue in
+eight consecutive cycles, so a node write lands either before all of them
+read that level or after all of them. During a sustained burst at one
+trigger every two cycles no issue cycle is free, and a node write stays
+BUSY until the burst pauses.
+
+7.3 Reload during traffic
+-------------------------
+
+A reload while triggers are being classified gives verdicts from a mix of
+old and new nodes until the last node write has been answered DONE by
+every engine. Verdicts of triggers transferred after that use only the new
+ensemble.
+
+7.4 Verdict order
+-----------------
+
+Verdicts leave in trigger order (section 4).
+
+7.5 Ring commands and the core reset
+------------------------------------
+
+While the core is in reset, and for up to four ``ring_clk`` cycles after
+each edge of the core reset, commands are answered NOT_READY or BUSY. A
+command taken before the core reset entered may or may not have been
+executed. Node memories keep their contents through a core reset. Registers
+and counters are cleared by it.
+
+8. Resets
+=========
+
+Both resets are asynchronous at the pins and synchronized inside. Each must
+be held low for at least four ``ring_clk`` cycles.
+
+8.1 Core reset
+--------------
+
+Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low. The core
+enters reset at edge E1 + 1, and ``desc_ready`` is low from that edge on.
+Descriptors transferred at E1 and E1 + 1, and all work in flight, are
+dropped: no verdict is delivered for a trigger transferred before E1 + 2,
+and ``verdict_valid`` is low from edge E1 + 2 until a new trigger's verdict.
+Records are cleared by the sweep after the reset ends, and ``desc_ready``
+rises when the sweep has finished. The ring keeps running.
+
+8.2 Ring reset
+--------------
+
+Let R1 be the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled
+low. ``ring_in_ready`` is low from edge R1 + 1 until every stop has left
+reset, and ``ring_out_valid`` is low while the stops are in reset. A frame
+in the ring when the reset enters is lost. The core keeps classifying. A
+command taken by a stop before the reset may or may not be executed.
+
+When the reset ends, all stops leave it in the same ``ring_clk`` cycle, and
+``ring_in_ready`` rises in the same cycle or later. The first byte taken
+after that is byte 0 of a frame.
+
+9. Ports of tree_engine
+=======================
+
+The partition's ports are listed below. ``vector_features`` and
+``vector_tag`` form a bus shared by the four engines, and each engine has its
+own ``vector_valid`` and ``vector_ready``. ``rst_n`` and ``ring_rst_n`` come
+from the top's reset registers and are synchronous to their clocks.
+
+========================  =====  ======  ===========  ================================
+Port                      Dir    Width   Clock        Function
+========================  =====  ======  ===========  ================================
+``clk``                   in     1       .            core clock
+``rst_n``                 in     1       ``clk``      core reset, synchronized
+``ring_clk``              in     1       .            ring clock
+``ring_rst_n``            in     1       ``ring_clk`` ring reset, synchronized
+``vector_valid``          in     1       ``clk``      vector offered
+``vector_ready``          out    1       ``clk``      registered, vector taken
+``vector_features``       in     128     ``clk``      features, section 3.2
+``vector_tag``            in     16      ``clk``      tag of the trigger
+``result_valid``          out    1       ``clk``      result valid, one cycle
+``result_class``          out    3       ``clk``      class
+``result_margin``         out    6       ``clk``      margin
+``result_unknown``        out    1       ``clk``      unknown
+``result_tag``            out    16      ``clk``      tag
+``ring_in_valid``         in     1       ``ring_clk`` ring byte from the previous stop
+``ring_in_data``          in     8       ``ring_clk`` ring byte
+``ring_out_valid``        out    1       ``ring_clk`` ring byte to the next stop
+``ring_out_data``         out    8       ``ring_clk`` ring byte
+``scan_en``               in     1       .            scan shift enable
+``test_mode``             in     1       .            test mode
+``scan_in``               in     3       .            chains: 0, 1 core, 2 ring
+``scan_out``              out    3       .            chains: 0, 1 core, 2 ring
+========================  =====  ======  ===========  ================================
+
+A vector is taken at an edge at which ``vector_valid`` and ``vector_ready``
+are both high. ``vector_ready`` is high in the cycle before an edge at which
+the engine can take a vector: the edge at which the previous vector's tree 7
+issues, or any edge while the engine holds no vector. Node writes never hold
+``vector_ready`` low. The result of a vector taken at edge 6 is registered
+at edge 16 + D, and ``result_valid`` is high for that one cycle.

@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------
+// fakeram7_2048x39.sv    Simulation model of the 2048x39 SRAM
+// ----------------------------------------------------------------------
+
+// A write replaces the word, and a read returns the old word. While the
+// enable is low the output is scrambled, so that logic which relies on a
+// held read is caught.
+module fakeram7_2048x39 (
+  output logic [38:0] rd_out,
+  input  logic [10:0] addr_in,
+  input  logic        we_in,
+  input  logic [38:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [38:0] memory [0:2047];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= {2{$urandom()}};
+    end
+  end
+
+endmodule
