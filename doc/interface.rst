@@ -499,26 +499,41 @@ be held low for at least four ``ring_clk`` cycles.
 8.1 Core reset
 --------------
 
-Let E1 be the first ``clk`` edge at which ``rst_n`` is sampled low. The core
-enters reset at edge E1 + 1, and ``desc_ready`` is low from that edge on.
+The core reset is synchronized by two registers and then passes one more
+register stage to every unit of the top and of the engines. The edges
+below are counted from E1, the first ``clk`` edge at which ``rst_n`` is
+sampled low.
+
+=========  =================================================================
+Edge       Event
+=========  =================================================================
+E1         ``rst_n`` sampled low
+E1 + 1     synchronized reset asserted, ``desc_ready`` low from here
+E1 + 2     reset asserted at every unit
+E1 + 3     every register of the core holds its reset value,
+           ``verdict_valid`` low from here
+=========  =================================================================
+
 Descriptors transferred at E1 and E1 + 1, and all work in flight, are
-dropped: no verdict is delivered for a trigger transferred before E1 + 2,
-and ``verdict_valid`` is low from edge E1 + 2 until a new trigger's verdict.
+dropped. Verdicts can still be delivered up to edge E1 + 2. From E1 + 3 no
+verdict is delivered until that of a trigger transferred after the reset.
 Records are cleared by the sweep after the reset ends, and ``desc_ready``
-rises when the sweep has finished. The ring keeps running.
+rises when the sweep has finished. The ring keeps running, and commands
+that need the core are answered NOT_READY (section 7.5).
 
 8.2 Ring reset
 --------------
 
-Let R1 be the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled
-low. ``ring_in_ready`` is low from edge R1 + 1 until every stop has left
-reset, and ``ring_out_valid`` is low while the stops are in reset. A frame
-in the ring when the reset enters is lost. The core keeps classifying. A
+The ring reset is synchronized and distributed in the same way, counted
+from R1, the first ``ring_clk`` edge at which ``ring_rst_n`` is sampled low.
+``ring_in_ready`` is low from edge R1 + 1, every stop is in reset from edge
+R1 + 2, and ``ring_out_valid`` is low from edge R1 + 3. Bytes taken from R1
+on, and every frame in the ring, are lost. The core keeps classifying. A
 command taken by a stop before the reset may or may not be executed.
 
-When the reset ends, all stops leave it in the same ``ring_clk`` cycle, and
-``ring_in_ready`` rises in the same cycle or later. The first byte taken
-after that is byte 0 of a frame.
+When the reset ends, all stops leave it at the same ``ring_clk`` edge, and
+``ring_in_ready`` rises at that edge or later. The first byte taken after
+that is byte 0 of a frame.
 
 9. Ports of tree_engine
 =======================
