@@ -39,6 +39,8 @@ A descriptor is transferred at a ``clk`` edge at which ``desc_valid`` and
 ``desc_ready`` are both high. The parser must hold ``desc_valid`` and
 ``desc_data`` until the transfer. ``desc_ready`` is never high in two
 consecutive cycles, so at most one descriptor is taken every two cycles.
+After the clearing sweep it is high in every second cycle, unless the
+dispatch queue is full.
 
 A ring byte is taken at a ``ring_clk`` edge at which ``ring_in_valid`` and
 ``ring_in_ready`` are both high. A byte offered while ``ring_in_ready`` is
@@ -76,7 +78,8 @@ Port                   Dir    Width   Clock        Function
 =====================  =====  ======  ===========  ==============================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan
-outputs are driven low until the chains are stitched in the layout.
+outputs are driven low in the RTL, and the chains are connected at scan
+insertion.
 
 3. Descriptor
 =============
@@ -183,7 +186,9 @@ On the read of a record:
 * A word with a single-bit error is corrected. The update uses the
   corrected record, and the corrected record is written back. The counter
   ``REC_CORRECTED`` is incremented once for the descriptor.
-* A word with an uncorrectable error marks the record failed. The counter
+* A word with an uncorrectable error marks the record failed. When
+  another word of the same read had a single-bit error, only this counter
+  is incremented. The counter
   ``REC_UNCORRECTABLE`` is incremented once for the descriptor. The record
   is written back with valid 1, failed 1 and all other fields zero, unless
   the descriptor has ``start`` set, which opens the record as usual.
@@ -234,7 +239,8 @@ The bound is 18 + D cycles. Contention means that the engine named by the
 round-robin pointer has not yet taken the previous vector; with triggers
 at most one every two cycles and node writes pending, there is none.
 
-Triggers are dispatched to engines 0, 1, 2, 3, 0, ... in turn. An engine
+Triggers are dispatched to engines 0, 1, 2, 3, 0, ... in turn, and the
+first trigger after a core reset goes to engine 0. An engine
 takes one vector every eight cycles, so four engines sustain one trigger
 every two cycles, 500 verdicts per 1,000 cycles.
 
@@ -328,7 +334,7 @@ byte 0 of a new frame.
 Byte   Field               Meaning
 =====  ==================  ==================================================
 0      hop                 stops to pass before the target
-1      command             bit 7 broadcast, bit 6 tag, bits 5:4 zero,
+1      command             bit 7 broadcast, bit 6 tag, bits 5:4 ignored,
                            bits 3:0 opcode
 2, 3   address             16 bits, byte 2 most significant
 4..8   data                40 bits, byte 4 most significant
@@ -385,9 +391,12 @@ follows.
 * Otherwise the frame is taken as a new command, the answer is BUSY, and the
   data bytes pass unchanged.
 
+A stop also drops a completed command when any frame passes it with the
+other tag, whether the stop acts on that frame or not.
+
 The ring master therefore sends each command until it is answered with DONE,
-NOT_READY or ERROR, and toggles the tag between commands, so that two equal
-commands in a row are executed twice. A command completes in a few
+NOT_READY or ERROR, and toggles the tag for each new command, so that two
+equal commands in a row are executed twice. A command completes in a few
 ``ring_clk`` cycles, except a NODE_WRITE during traffic, which waits for an
 issue cycle in which no vector waits (section 7.2).
 
@@ -432,7 +441,7 @@ Address    Name                   Bits   Content
 0x0020     NODE_FLIP              34     error injection mask, section 6.4
 =========  =====================  =====  =====================================
 
-The ID registers are read only. A write to them is answered with ERROR.
+ID and STATUS are read only. A write to them is answered with ERROR.
 
 6.4 Node writes
 ---------------

@@ -1,0 +1,202 @@
+.. ======================================================================
+.. integration.rst    Integration notes for the chip team
+.. ======================================================================
+
+===================================
+Clingfish-FTC integration notes
+===================================
+
+1. Block
+========
+
+``flow_classifier`` is delivered as one hard block with the four
+``tree_engine`` partitions inside it. Descriptors enter on the west edge,
+verdicts leave on the east edge, and the register ring, its clock and reset
+and the scan ports are on the south edge. The core clock ``clk`` and the
+core reset ``rst_n`` enter on the west edge. Every data port is registered
+at the pin. Ports, fields, frames, registers and reset edges are defined in
+doc/interface.rst, and sizes and budgets in doc/specification.rst.
+
+2. Descriptor stream
+====================
+
+The parser must hold ``desc_valid`` and ``desc_data`` until the transfer.
+``desc_ready`` is high at most in every second cycle, and it stays low
+during a core reset and the clearing sweep that follows it.
+
+The block relies on the ``start`` bit (bit 11) from the upstream flow table.
+The flow table must set it for the first packet of a flow in a slot, so that
+a reused slot restarts its record. Without it, the first packets of a new
+flow are counted into the record left by the previous flow of that slot.
+That gives a verdict from mixed packets or none at all, and a failed record
+stays failed until a descriptor with ``start`` arrives.
+
+3. Verdict stream
+=================
+
+The verdict stream has no ready. The receiver must take a verdict at every
+``clk`` edge at which ``verdict_valid`` is high, and ``verdict_valid`` can
+be high in consecutive cycles. On average there is at most one verdict
+every two cycles.
+
+4. Register ring
+================
+
+4.1 Rules for the ring master
+-----------------------------
+
+The ring master must follow the rules below. They restate interface
+sections 1.2 and 6.
+
+* A byte is taken only at a ``ring_clk`` edge at which ``ring_in_ready`` is
+  high. A byte offered while it is low is ignored.
+* A frame is exactly ten bytes. Gaps between bytes are allowed. After a
+  ring reset the first byte taken is byte 0 of a frame.
+* The hop byte is the number of the target stop, 0 for the top's stop and
+  1 to 4 for engines 0 to 3. Each of the five stops decrements it, so the
+  frame returns on ``ring_out`` with its hop byte reduced by five, modulo
+  256.
+* A broadcast (command bit 7) is executed by the four engine stops and not
+  by the top's stop, whatever the hop byte. It returns the worst status of
+  the four.
+* ``ring_out`` has no ready, so the master must take every byte at which
+  ``ring_out_valid`` is high.
+* The master sends one command at a time and repeats the same frame, tag
+  included, while the answer is BUSY. It moves on after DONE, NOT_READY or
+  ERROR. NONE means that no stop acted on the frame, which is the answer to
+  a NOP and to a hop byte above 4.
+* A stop takes a frame as a new command only when its held command is
+  complete and the frame differs from it in opcode, tag, address or (for
+  writes) data. The master therefore keeps one tag for each stop and sends
+  each new command with the opposite of the tag last taken by its target
+  stop. A broadcast must carry the opposite tag of every engine that holds
+  the same command. Where two engines hold it with different tags, the
+  master first sends one of them another command (a REG_READ of ID).
+* NOT_READY is answered while the core is in reset. For up to four
+  ``ring_clk`` cycles after each edge of the core reset the answer can be
+  NOT_READY or BUSY. After NOT_READY the command is sent again once the
+  core reset has ended.
+* ERROR is answered for an opcode above 3, an address that is not listed, a
+  broadcast REG_READ, a NODE_WRITE to the top's stop, a write to an ID
+  register, and a node level of D or more.
+
+4.2 Node write
+--------------
+
+A broadcast node write of level 3, word 0x25 is shown below. The node is an
+interior node that compares feature 5 with the threshold 0x0400 and points
+to child pair 0x12. Its bits 26:0 are 0x2820012, and the engines store it
+with parity bit 27 set (0xA820012), because the five bits set are an odd
+count. The tag is 0.
+
+=====  =======  ==============================================
+Byte   Value    Meaning
+=====  =======  ==============================================
+0      0x00     hop, ignored for a broadcast
+1      0x83     broadcast, tag 0, NODE_WRITE
+2, 3   0x03     level 3 in address bits 11:8,
+       0x25     word 0x25
+4..8   0x00     data bits 39:32
+       0x02     data bits 31:24
+       0x82     data bits 23:16
+       0x00     data bits 15:8
+       0x12     data bits 7:0
+9      0x00     status
+=====  =======  ==============================================
+
+The first pass returns status 0x02 (BUSY), with the hop byte at 0xFB and the
+other bytes unchanged. The master sends the same frame again until the
+status is 0x01 (DONE), which means that all four engines have stored the
+word. During a sustained burst of triggers the answer stays BUSY until the
+burst pauses.
+
+4.3 Counter read
+----------------
+
+The next command reads PARITY_ERRORS (address 0x0011) of engine 2 (stop 3),
+with the tag now 1. The frame is sent as ``03 41 00 11 00 00 00 00 00 00``.
+The first pass returns ``FE 41 00 11 00 00 00 00 00 02`` (BUSY). The next
+pass of the same frame returns ``FE 41 00 11 00 00 00 00 05 01`` (DONE)
+when the counter holds 5, the value standing in data bits 15:0.
+
+5. Reset sequencing
+===================
+
+Both resets are asynchronous at the pins. Each must be held low for at least
+four ``ring_clk`` cycles, and both clocks must run while a reset is low and
+when it ends, because the resets are sampled by synchronizing registers.
+
+The sequence after power-up is listed below.
+
+#. Hold ``rst_n`` and ``ring_rst_n`` low with both clocks running.
+#. Release both resets. ``ring_in_ready`` rises once every ring stop has
+   left reset.
+#. Wait for the clearing sweep of 4,096 ``clk`` cycles after the core reset
+   ends. ``desc_ready`` rises when it has finished, and STATUS bit 0 then
+   reads 1.
+#. Load the ensemble by broadcast NODE_WRITE. The node memories are not
+   cleared at power-up, so every word that a walk can read must be written.
+   Writing all 256 words of every level takes D x 256 commands of at least
+   two frames each, at least 0.72 ms at D = 14.
+#. Enable traffic.
+
+A core reset alone keeps the node memories, so the ensemble need not be
+reloaded. Registers and counters are cleared, work in flight is dropped and
+the sweep runs again. A ring reset alone leaves the core classifying. A
+command taken before a ring reset may or may not have been executed, so the
+master sends it again.
+
+A reload while traffic runs gives verdicts from a mix of the old and the new
+ensemble until every engine has answered DONE to the last node write.
+Verdicts of triggers transferred after that use only the new ensemble.
+
+6. Test
+=======
+
+The scan ports and mode pins are listed below. The chains and their
+contents are given in the specification, section 6.
+
+==================  =====  =============  =============  ====================
+Port                Width  ``func``       ``shift``      Function
+==================  =====  =============  =============  ====================
+``scan_en``         1      0              1              shift enable, holds
+                                                         clock gates on
+``test_mode``       1      0              1              test mode
+``scan_in``         9      ignored        chain inputs   chains 0 to 8
+``scan_out``        9      not used       chain outputs  chains 0 to 8
+==================  =====  =============  =============  ====================
+
+Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. In
+``shift`` both clocks run at 10 ns, and the scan ports have 4 ns each way.
+The chain lengths are set at scan insertion and are reported with the
+netlist.
+
+7. Power
+========
+
+The top's IR analysis feeds the grid at points on M9 that stand for the
+chip's bumps, 50 um apart on each rail. The block's static IR figure holds
+only for a chip whose bumps, or the chip grid above them, supply the block
+at least this densely. The block's share of the IR limit is 3% per rail
+from those points to every cell, 2.0% on the top grid and 1.0% inside each
+partition.
+
+8. Views
+========
+
+The views below are delivered for each level, for the base and for the
+final revision.
+
+=========  ====================================  ===========================
+View       ``flow_classifier``                   ``tree_engine``
+=========  ====================================  ===========================
+GDS        merged layout with the partitions     layout of the partition
+LEF        abstract for chip placement           abstract used by the top
+Liberty    timing model at SS and FF             timing model at SS and FF
+netlist    Verilog with partition instances      Verilog of the partition
+SPEF       parasitics of the top                 parasitics of the partition
+SDC        ``func`` and ``shift``                ``func`` and ``shift``
+=========  ====================================  ===========================
+
+The SRAMs have typical-only abstract models, so every figure in the views
+that rests on SRAM timing or power is an estimate.
