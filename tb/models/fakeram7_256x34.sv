@@ -23,7 +23,7 @@ module fakeram7_256x34 (
         memory[addr_in] <= wd_in;
       end
     end else begin
-      rd_out <= {2{$urandom()}};
+      rd_out <= 34'({$urandom(), $urandom()});
     end
   end
 
