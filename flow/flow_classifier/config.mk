@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------
+# config.mk    Flow setup of the classifier top
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = flow_classifier
+export DESIGN_NICKNAME = flow_classifier
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+include $(PROJECT_ROOT)/flow/common.mk
+
+# Hardened partition, read by its abstract
+ENGINE_DIR             = $(PROJECT_ROOT)/build/flow/tree_engine/results/asap7/tree_engine/base
+export SYNTH_BLACKBOXES = tree_engine
+export SYNTH_SCRIPT     = $(FLOW_DIR)/scripts/synth_top.tcl
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                          $(ENGINE_DIR)/tree_engine.lef
+
+# The partition's SRAM view only lets the front end elaborate the
+# blackboxed partition's body
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_DIR)/tree_engine_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_DIR)/tree_engine_fast.lib
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# The core stands one row above the die edge, as in the partition, so that
+# the bottom rail keeps its vias
+export DIE_AREA  = 0 0    278.64 372.60
+export CORE_AREA = 0 0.27 278.64 372.60
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# config.mk    Flow setup of the tree engine partition
+# ----------------------------------------------------------------------
+
+export DESIGN_NAME     = tree_engine
+export DESIGN_NICKNAME = tree_engine
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+include $(PROJECT_ROOT)/flow/common.mk
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Core from the final revision's cells plus 14 SRAMs at 54%. It stands one
+# row above the die edge, because the edge rail left the bottom row of each
+# pin channel without a via to the straps.
+export DIE_AREA  = 0 0    165.78 83.16
+export CORE_AREA = 0 0.27 165.78 83.16
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.62

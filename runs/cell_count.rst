@@ -1,0 +1,109 @@
+.. ======================================================================
+.. cell_count.rst    First synthesis counts, tree depth and outline
+.. ======================================================================
+
+=====================================
+Cell count at the first synthesis
+=====================================
+
+1. Counts
+=========
+
+Both levels were synthesized from the committed RTL (d2b6b9a) with the
+flow's own settings: the SS libraries, LVT and RVT cells, an empty adder
+map, the ABC delay script and DFFHQx4 excluded. The partition was also
+synthesized at depths 12 and 16 from a private copy of the package, to
+measure the cost of one level. Counts below exclude the SRAM macros.
+
+===============  =====  ======  =====  ============  =====
+Level            Depth  Cells   Flops  Area um2 [1]  SRAMs
+===============  =====  ======  =====  ============  =====
+tree_engine      12     11,814  2,675  1,475         12
+tree_engine      14     13,258  3,025  1,653         14
+tree_engine      16     14,666  3,375  1,832         16
+flow_classifier  any    9,928   2,656  1,313         4
+===============  =====  ======  =====  ============  =====
+
+[1] Liberty area of the standard cells, before scan replacement. The
+    floorplan counts the LEF footprints, about 8% more (1,787 um2 at
+    depth 14).
+
+One level costs about 714 cells and 175 flops. The top is independent of
+the depth. The whole design therefore holds the totals below, with four
+partitions.
+
+=====  ======  =====  ===============
+Depth  Cells   SRAMs  Share of 102,000
+=====  ======  =====  ===============
+12     57,184  52     56%
+14     62,960  60     62%
+16     68,592  68     67%
+=====  ======  =====  ===============
+
+Placement added few cells to the partition (13,258 to 13,340 at depth 14,
+not counting taps and end caps), so the placed totals follow the
+synthesized ones. Clock tree and hold buffers are not in these figures.
+Hold repair at the SRAM inputs (about five buffers an input, 45 inputs an
+SRAM) may add up to 3,000 cells a partition after the tree is built.
+
+2. Tree depth
+=============
+
+Every accepted depth leaves the design well short of the estimate of
+102,000 placed cells, because a partition synthesizes to about 13,300
+cells where 22,000 were planned and the top to 9,900 where 14,000 were
+planned. The depth nearest the estimate is 16, which is the recommended
+setting of ``TREE_DEPTH``. It costs one latency cycle per level (34
+cycles for the trigger bound) and 8 more SRAMs (68 in all). No logic is
+to be added to close the remaining gap.
+
+The package still holds ``TREE_DEPTH = 14``, and every run in this folder
+is at depth 14.
+
+3. Partition outline
+====================
+
+The outline is a 2:1 rectangle sized so that the final revision starts at
+54% utilization, counted as standard cells after scan replacement plus
+macros over the core. The final revision's SEC-DED decoders were not
+synthesized here, so the planned 8% of logic is taken as their cost.
+
+=========================================  ==========
+Item                                       um2
+=========================================  ==========
+cells at the floorplan (1,787 + 221 scan)  2,008
+final revision, 8% more logic              2,169
+14 SRAMs of 8.93 x 42 um                   5,251
+core for 54%: (2,169 + 5,251) / 0.54       13,740
+=========================================  ==========
+
+A 2:1 core of 13,740 um2 is 165.8 by 82.9 um. On the site grid it is
+165.78 by 82.89 um (3,070 sites by 307 rows), on which the final revision
+starts at 54.0% and the base at 52.8%. The base is only 1.2 points lower,
+not the four points stated, because the macros are more than two thirds
+of the counted area and do not grow. The die adds one row below the core
+(165.78 by 83.16 um) so that the bottom rail of each pin channel reaches
+a strap.
+
+The fourteen SRAMs fill 125.0 um of the row. Each mirrored pair shares a
+4.74 um pin channel, and pairs stand 1.08 um apart back to back. A channel
+must hold the hold buffers of two SRAMs (2 x 45 inputs x 5 BUFx2 of
+0.073 um2) at half density over the 42 um height, plus about 1 um for the
+pin escapes, which is 2.53 um.
+
+At depth 16 the same rule gives about 176.4 by 88.2 um, with channels of
+3.1 um.
+
+4. Top outline
+==============
+
+The four partitions stand in one column with channels of 10.26 um (38
+rows, so that each partition stays on the row grid), which is 363.4 um
+tall. The core adds about 4.5 um above and below, which gives 372.33 um
+(1,379 rows). Across, from west to east, the core holds the descriptor
+registers (10.8 um), the west column of record SRAMs (20.33 um), the
+record pipeline (27.0 um), the east column (20.33 um), the dispatch
+registers (20.4 um), the partitions (165.78 um) and the verdict band
+(14.04 um), 278.64 um in all. The core is therefore 278.64 by 372.33 um,
+against the first estimate of 290 by 390 um, and would grow to about 289
+by 393 um at depth 16.
