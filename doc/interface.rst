@@ -10,7 +10,8 @@ This document defines everything that can be seen at the ports of
 ``flow_classifier`` and of its partition ``tree_engine``: signals, fields,
 ring frames, registers, counters and the outcome wherever two requests can
 meet. It is written to verify from. Figures that depend on the tree depth
-are given for ``TREE_DEPTH`` = D, with D = 14 planned and 12 to 16 accepted.
+are given for ``TREE_DEPTH`` = D. D = 16 was set at the first synthesis,
+within the accepted range of 12 to 16.
 
 1. Clocks and conventions
 =========================
@@ -234,7 +235,7 @@ in consecutive cycles.
 
 The trigger latency counts from the edge at which the trigger is
 transferred to the edge at which its verdict is launched on
-``verdict_data``. Without contention it is 17 + D cycles (31 at D = 14).
+``verdict_data``. Without contention it is 17 + D cycles (33 at D = 16).
 The bound is 18 + D cycles. Contention means that the engine named by the
 round-robin pointer has not yet taken the previous vector; with triggers
 at most one every two cycles and node writes pending, there is none.

@@ -5,7 +5,7 @@
 package clingfish_pkg;
 
   // Ensemble
-  localparam int TREE_DEPTH = 14;
+  localparam int TREE_DEPTH = 16;
   localparam int TREES      = 8;
   localparam int CLASSES    = 8;
   localparam int FEATURES   = 8;

@@ -28,8 +28,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_DIR)/
 
 # The core stands one row above the die edge, as in the partition, so that
 # the bottom rail keeps its vias
-export DIE_AREA  = 0 0    278.64 372.60
-export CORE_AREA = 0 0.27 278.64 372.60
+export DIE_AREA  = 0 0    289.278 394.20
+export CORE_AREA = 0 0.27 289.278 394.20
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -15,11 +15,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 # Floorplan
 # ----------------------------------------------------------------------
 
-# Core from the final revision's cells plus 14 SRAMs at 54%. It stands one
+# Core from the final revision's cells plus 16 SRAMs at 54%. It stands one
 # row above the die edge, because the edge rail left the bottom row of each
 # pin channel without a via to the straps.
-export DIE_AREA  = 0 0    165.78 83.16
-export CORE_AREA = 0 0.27 165.78 83.16
+export DIE_AREA  = 0 0    176.418 88.56
+export CORE_AREA = 0 0.27 176.418 88.56
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
