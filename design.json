@@ -20,6 +20,7 @@
     "rtl/ring_stop.sv",
     "rtl/secded_decode.sv",
     "rtl/secded_encode.sv",
+    "rtl/threshold_compare.sv",
     "rtl/tree_engine.sv",
     "rtl/tree_stage.sv",
     "rtl/verdict_merge.sv",

@@ -10,6 +10,7 @@
     "rtl/node_loader.sv",
     "rtl/node_ram.sv",
     "rtl/ring_stop.sv",
+    "rtl/threshold_compare.sv",
     "rtl/tree_engine.sv",
     "rtl/tree_stage.sv",
     "rtl/walk_issue.sv"

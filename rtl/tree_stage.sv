@@ -131,10 +131,12 @@ module tree_stage #(
   assign feature_index = node[25:23];
   assign threshold     = node[22:7];
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      compare[k] = features[16*k +: 16] >= threshold;
-    end
+  for (genvar k = 0; k < 8; k++) begin : g_compare
+    threshold_compare u_compare (
+      .feature   (features[16*k +: 16]),
+      .threshold (threshold),
+      .at_least  (compare[k])
+    );
   end
 
   assign branch      = compare[feature_index];
