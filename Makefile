@@ -31,6 +31,9 @@ RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 # yet required, as in ci-flow, until stitching joins the flow.
 SCAN_STITCHED ?= 1
 
+# Database that the timing summary reads, 3_place or 4_cts
+TIMING_STAGE ?= 3_place
+
 .PHONY: all ci ci-flow clean-flow FORCE
 all: flow_classifier-place
 
@@ -87,7 +90,7 @@ $(1)-check:
 
 $(1)-timing:
 	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/timing.tcl \
-	  RUN_LOG_NAME_STEM=3_8_timing run
+	  RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing TIMING_STAGE=$(TIMING_STAGE) run
 endef
 
 # ----------------------------------------------------------------------
@@ -98,18 +101,39 @@ endef
 $(eval $(call LEVEL,tree_engine,))
 $(eval $(call LEVEL,flow_classifier,$(BUILD)/tree_engine/stamp/abstract.hash))
 
-$(eval $(call STAMP,tree_engine,abstract,,$(BUILD)/tree_engine/stamp/place.done))
+# ----------------------------------------------------------------------
+# Clock tree and abstract of the partition
+# ----------------------------------------------------------------------
 
-# Each view is written in a session of its own. With both corners loaded,
-# the fast view takes the slow clock-to-output and hides hold at the top.
+CTS      = $(call SETUP,tree_engine) flow/scripts/set_rc.tcl \
+           flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ABSTRACT = flow/scripts/abstract.tcl flow/scripts/flow.sdc \
+           flow/constraints/tree_engine_func.sdc
+
+$(eval $(call STAMP,tree_engine,cts,$(CTS),$(BUILD)/tree_engine/stamp/place.done))
+$(eval $(call STAMP,tree_engine,abstract,$(ABSTRACT),$(BUILD)/tree_engine/stamp/cts.done))
+
+$(BUILD)/tree_engine/stamp/cts.done: $(BUILD)/tree_engine/stamp/cts.hash
+	$(call ORFS,tree_engine) do-cts
+	ln -sf results/asap7/tree_engine/base/4_cts.odb $(BUILD)/tree_engine/cts.odb
+	cp $< $@
+
+# Each view is written in a session of its own. With several corners
+# loaded, the fast view takes the slow clock to output and hides hold at
+# the top.
 $(BUILD)/tree_engine/stamp/abstract.done: $(BUILD)/tree_engine/stamp/abstract.hash
-	$(call ORFS,tree_engine) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
-	$(call ORFS,tree_engine) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
+	$(call ORFS,tree_engine) CORNERS=slow SDC_TIMING_VIEWS=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow run
+	$(call ORFS,tree_engine) CORNERS=typical SDC_TIMING_VIEWS=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_typical run
+	$(call ORFS,tree_engine) CORNERS=fast SDC_TIMING_VIEWS=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_fast run
 	cp $< $@
 
 $(BUILD)/flow_classifier/stamp/floorplan.done: $(BUILD)/tree_engine/stamp/abstract.done
 
-.PHONY: tree_engine-abstract
+.PHONY: tree_engine-cts tree_engine-abstract
+tree_engine-cts:      $(BUILD)/tree_engine/stamp/cts.done
 tree_engine-abstract: $(BUILD)/tree_engine/stamp/abstract.done
 
 # ----------------------------------------------------------------------
@@ -122,7 +146,7 @@ ci: ci-flow
 # checks on its placed database
 ci-flow: tree_engine-place
 	$(call ORFS,tree_engine) RUN_SCRIPT=$(CURDIR)/flow/checks/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=3_7_check CHECK_SCAN_STITCHED=0 CHECK_CI=1 run
+	  RUN_LOG_NAME_STEM=3_7_check CHECK_SCAN_STITCHED=1 CHECK_CI=1 run
 
 clean-flow:
 	rm -rf $(BUILD)/tree_engine $(BUILD)/flow_classifier

@@ -52,6 +52,11 @@ export MACRO_ROWS_HALO_Y    = 1
 # Placement and repair
 # ----------------------------------------------------------------------
 
+# Scan chains are stitched by location after detailed placement, so that
+# the tree's hold repair and the partition's abstract both see them
+export POST_DETAIL_PLACE_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_FILE       = $(WORK_HOME)/scan_chains.txt
+
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100

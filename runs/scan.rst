@@ -19,7 +19,10 @@ ahead of its second stage, and no chain or top segment ends on one. The
 chains invert at every flop, because SDFHx1 has only QN.
 
 The partition was stitched from the flow's placed database, which the
-abstract for the top was also written from. Its chains are listed below.
+abstract for the top was also written from. Both levels were placed at a
+tree depth of 14 (3,025 flops in the partition). Each further level adds
+about 175 flops to the partition's core chains. The partition's chains
+are listed below.
 
 =====  =======  =====  ========================================
 Chain  Domain   Flops  Connection
@@ -67,7 +70,8 @@ The top's own flops take 8.14 mm at ten rows. The segments are cut from
 one serpentine without regard to the engine that each one feeds, so the
 connection from a segment's last flop to its engine's ``scan_in`` pin is
 27 to 302 um long, and the one from the top's ring flops to engine 0 is
-283 um long. The flow's repair buffers them.
+283 um long. Cutting the segments by engine would shorten them, and is
+not done yet.
 
 2. Shift simulation
 ===================
@@ -83,9 +87,13 @@ results are given below.
 ===============  ======  ======  ============  ============
 Level            Chains  Result  Shift cycles  Run time
 ===============  ======  ======  ============  ============
-tree_engine      3       PASS    2,840         140 s
-flow_classifier  9       RUN     3,452         RUN
+tree_engine      3       PASS    2,840         171 s
+flow_classifier  9       PASS    3,452         1,015 s
 ===============  ======  ======  ============  ============
+
+Compilation takes 4 s and 18 s. The top simulates its four partitions
+from the partition's stitched netlist, about 100,000 cells in one Icarus
+process.
 
 The first version of the check read the flops once, after one chain
 length. A listing with positions 300 and 301 of chain 0 exchanged then
@@ -96,9 +104,11 @@ only once in 256 patterns.
 3. Failure on a bad input
 =========================
 
-Two bad inputs were made from the partition's results, and both failed.
-With the SI pins of chain 0's flops at positions 100 and 200 exchanged in
-the netlist, flops 100 to 199 form a loop outside the chain::
+Three bad inputs were made, and all of them failed. The two at the
+partition were made from its first stitched netlist, of an earlier
+placement. With the SI pins of chain 0's flops at positions 100 and 200
+exchanged in the netlist, flops 100 to 199 form a loop outside the
+chain::
 
   chain 0    1419 flops  FAIL
       after 1420 edges, position 100 g_stage[2].u_stage.walk_weights[13]$_DFF_P_: x, expected 1
@@ -111,7 +121,15 @@ listing::
       after 1421 edges, position 300 g_stage[10].u_stage.walk_weights[13]$_DFF_P_: 0, expected 1
   2 passed, 1 failed
 
-Both runs exited with status 1.
+At the top, the ring chain's entries for engines 1 and 2 were exchanged
+in the listing. The partitions are identical, so only the order of their
+ring chains differs::
+
+  chain 8     957 flops  FAIL
+      after 1726 edges, position 401 u_engine2/u_ring_stop.command_address[6]$_DFFE_PP_: 0, expected 1
+  8 passed, 1 failed
+
+Every run exited with status 1.
 
 4. Not run
 ==========

@@ -8,9 +8,11 @@ export DESIGN_NICKNAME = flow_classifier
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 include $(PROJECT_ROOT)/flow/common.mk
 
-# Hardened partition, read by its abstract
-ENGINE_DIR             = $(PROJECT_ROOT)/build/flow/tree_engine/results/asap7/tree_engine/base
+# Hardened partition, read by its abstract from the clock tree database.
+# The views keep the names that sign-off reads as engine_views.
+ENGINE_DIR             = $(PROJECT_ROOT)/build/flow/tree_engine
 export SYNTH_BLACKBOXES = tree_engine
+export SCAN_PARTITION_CHAINS = $(PROJECT_ROOT)/build/flow/tree_engine/scan_chains.txt
 export SYNTH_SCRIPT     = $(FLOW_DIR)/scripts/synth_top.tcl
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                           $(ENGINE_DIR)/tree_engine.lef
