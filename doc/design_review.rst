@@ -7,17 +7,20 @@ Clingfish-FTC design review
 ==============================
 
 The plan was reviewed against the statement of work before any design work.
-Each finding below was shown by a concrete failing case, and its fix is now
+Each finding below was shown by a concrete failing case, and its fix is
 part of the specification.
 
 1. Findings
 ===========
 
 The findings are listed below with their fixes and the test or run that
-covers each. A bench run is named by its ``+test`` argument. The state is
-"fix specified, test pending" where the fix is in the specification and the
-covering test is named, and "open" otherwise. Items whose test belongs to
-the final revision stay open until that revision is built.
+covers each. A bench run is named by its ``+test`` argument. All ten bench
+runs (``workload``, ``same_slot``, ``ring_burst``, ``core_reset``,
+``ring_reset``, ``reset_edges``, ``record_errors``, ``node_errors``,
+``registers`` and ``random``) passed at D = 14 on the RTL of commit
+d2b6b9a. The runs at D = 16, and on the compare of commit 51b56be, are
+pending. Nothing has been routed, and no IR or power run exists. Items whose
+test belongs to the final revision stay open until that revision is built.
 
 .. list-table::
    :header-rows: 1
@@ -32,16 +35,18 @@ the final revision stay open until that revision is built.
    * - DR-1
      - With a trigger every two cycles, an engine frees its input register
        only after tree 7 has left stage 0 and takes a vector every nine
-       cycles. From the ninth trigger the latency is 33 cycles, and the
-       dispatch queue fills after about 30 triggers.
+       cycles. From the ninth trigger the latency is 33 cycles at D = 14,
+       one over the bound, and the dispatch queue fills after about 30
+       triggers.
      - serious
      - Each stage copies the vector into its own feature register, so the
        engine takes the next vector at the issue of tree 7. Dispatch waits
-       for the registered ``vector_ready`` of the round-robin engine.
+       for the registered ``vector_ready`` of the round-robin engine. In the
+       RTL since d2b6b9a.
      - ``+test=workload`` with at least 64 triggers at one every two
        cycles, 500 verdicts per 1,000 cycles and every latency at most
        18 + D.
-     - fix specified, test pending
+     - implemented, passed at D = 14, pending at D = 16
    * - DR-2
      - At the peak rate every issue cycle is used. A node write, or in the
        final revision a replay and its write-back, that takes one delays
@@ -49,12 +54,14 @@ the final revision stay open until that revision is built.
        latency bound.
      - serious
      - Node writes, write-backs and replays use only issue cycles in which
-       no vector waits. A write travels as a token in that bubble.
-     - ``+test=workload`` with broadcast node writes during the burst, rate
-       and latency unchanged. The final-revision part needs injected
-       single-bit errors during a burst and belongs to the final revision.
-     - fix specified, test pending for the base, open for the final
-       revision
+       no vector is held. A write travels as a token in that slot. The
+       node write part is in the RTL since d2b6b9a.
+     - ``+test=ring_burst``, a broadcast node write during a burst, BUSY
+       until the burst ends, 500 verdicts per 1,000 cycles and every
+       latency within the bound. The final-revision
+       part needs injected single-bit errors during a burst.
+     - implemented and passed at D = 14 for the base, pending at D = 16,
+       open for the final revision
    * - DR-3
      - Tree 0 of a vector meets an error at the last level after the next
        vector has entered the input register. The vector is released
@@ -65,7 +72,7 @@ the final revision stay open until that revision is built.
        results may leave the engine out of order.
      - Final-revision tests with an error at the last level of tree 0 and
        errors in several walks of one vector, against the model.
-     - open
+     - open, final revision not built
    * - DR-4
      - Two single-bit errors on one path, a stuck bit, or a replay that
        reads the word before its write-back is counted as a double-bit
@@ -75,7 +82,7 @@ the final revision stay open until that revision is built.
        address, so each single-bit error is corrected where it is met.
      - Final-revision tests with two single-bit errors on one path, a stuck
        bit, and a replay before the write-back.
-     - open
+     - open, final revision not built
    * - DR-5
      - A walk meets a single-bit error at an address that the node loader
        rewrites before the write-back lands. The old word is restored in
@@ -85,7 +92,7 @@ the final revision stay open until that revision is built.
        stage and address. The outcome is stated in the interface.
      - Final-revision test that injects an error and then rewrites the same
        address.
-     - open
+     - open, final revision not built
    * - DR-6
      - After an odd number of completed ring commands, a ring reset alone
        clears the request toggle, and the core executes a cleared command
@@ -94,11 +101,12 @@ the final revision stay open until that revision is built.
      - serious
      - Each domain's reset state crosses to the other, both ends of the
        handshake are cleared while either is in reset, and NOT_READY comes
-       from that state.
+       from that state. The core side also stays cleared until an echo of
+       the ring side's view shows the core up. In the RTL since d2b6b9a.
      - ``+test=core_reset`` and ``+test=ring_reset``, each reset alone in
        mid-command after odd and even command counts.
        ``+test=reset_edges``, an access in the first cycle after each reset.
-     - fix specified, test pending
+     - implemented, passed at D = 14, pending at D = 16
    * - DR-7
      - Ring bytes sent just after ``ring_rst_n`` rises are lost without
        notice, and ``desc_ready`` stays high for two cycles after
@@ -106,27 +114,29 @@ the final revision stay open until that revision is built.
      - serious
      - ``ring_in_ready`` is added, low until all ring stops have left reset
        together. Reset entry is at the synchronized edge, where every ready
-       falls, and earlier descriptors are dropped as work in flight.
+       falls, and earlier descriptors are dropped as work in flight. In the
+       RTL since d2b6b9a.
      - ``+test=reset_edges`` with a descriptor and a ring frame offered in
        every cycle around each reset.
-     - fix specified, test pending
+     - implemented, passed at D = 14, pending at D = 16
    * - DR-8
      - A saturated record takes a double-bit error, restarts at one and
        triggers a second verdict three packets later.
      - minor
      - A double-bit error marks the record failed, with no verdict until
-       the slot's next start bit.
+       the slot's next start bit. In the RTL since d2b6b9a.
      - ``+test=record_errors`` with double-bit errors in a saturated record and
        in a record at count two.
-     - fix specified, test pending
+     - implemented, passed at D = 14, pending at D = 16
    * - DR-9
      - Leaf bits 25:23 were marked reserved while the weights used 23:0, so
        RTL and model could disagree on class 7.
      - minor
-     - A leaf has bits 25:24 reserved and the weights in 23:0.
-     - ``+test=workload``, whose ensemble holds a leaf with a class-7
-       weight of 4 or more.
-     - fix specified, test pending
+     - A leaf has bits 25:24 reserved and the weights in 23:0. In the RTL
+       since d2b6b9a.
+     - ``+test=workload``, whose ensemble holds a leaf with a class-7 weight
+       of 7 that decides a verdict.
+     - implemented, passed at D = 14, pending at D = 16
    * - DR-10
      - Counted over the core less the macros, 54% gives about 142 by 71 um,
        while 14 SRAMs need about 157 um of row. The channels would be 2 um
@@ -134,11 +144,13 @@ the final revision stay open until that revision is built.
      - serious
      - Utilization is counted with the macros, as the floorplan and the
        sign-off figure count it. The outline comes from the final
-       revision's area (about 170 by 85 um) with channels sized from pin
-       and hold-buffer counts, checked at every accepted depth.
+       revision's area with channels between mirrored SRAM pairs. The flow
+       used 165.78 by 83.16 um with 4.74 um channels at D = 14, and
+       176.418 by 88.56 um with 3.11 um channels at D = 16.
      - Floorplan run at the chosen depth, with the utilization, the channel
        widths and a global route without overflow.
-     - fix specified, test pending
+     - placed at 54% at D = 14 (te-04) and D = 16 (te-06), no global
+       route yet
    * - DR-11
      - The IR budget used 1.5 mW for each 256x34 SRAM while the power check
        takes 2.82 mW from the Liberty and adds ``macro_mw`` to it. TT was
@@ -148,14 +160,17 @@ the final revision stay open until that revision is built.
        SRAM to reach 3 mW. Power and IR are taken at SS.
      - Power and IR runs of the partition and the top at SS on the sustained
        workload.
-     - fix specified, test pending
+     - fix specified, no power or IR run yet
    * - DR-12
      - The data pins of a 256x34 SRAM lie 0 to 17 um up its pin edge and the
        address pins 36 to 40 um, so the stage wire is 40 to 80 um, not 20 to
        30 um.
      - minor
      - The stage budget carries 60 ps of wire and one buffer (670 ps in
-       all), and the stage logic sits at the mouth of the pin channel.
+       all), and the stage logic sits at the mouth of the pin channel. The
+       compare is a log-depth tree since commit 51b56be.
      - Placement timing of the stage paths at SS in the first run through
        placement.
-     - fix specified, test pending
+     - met with 56.2 ps at D = 14 (te-04) and 55.8 ps at D = 16 (te-06),
+       wire and buffer 65 ps, ripple compare over budget. Tree compare not
+       yet placed, no clock tree

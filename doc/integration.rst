@@ -14,8 +14,11 @@ Clingfish-FTC integration notes
 verdicts leave on the east edge, and the register ring, its clock and reset
 and the scan ports are on the south edge. The core clock ``clk`` and the
 core reset ``rst_n`` enter on the west edge. Every data port is registered
-at the pin. Ports, fields, frames, registers and reset edges are defined in
-doc/interface.rst, and sizes and budgets in doc/specification.rst.
+at the pin. At the tree depth of 16 the block holds 68 SRAMs, and its
+outline, derived from the first synthesis, is 289.3 by 394.2 um
+(specification section 7.4). Ports, fields, frames, registers and reset
+edges are defined in doc/interface.rst, and sizes and budgets in
+doc/specification.rst.
 
 2. Descriptor stream
 ====================
@@ -67,18 +70,23 @@ sections 1.2 and 6.
   a NOP and to a hop byte above 4.
 * A stop takes a frame as a new command only when its held command is
   complete and the frame differs from it in opcode, tag, address or (for
-  writes) data. The master therefore keeps one tag for each stop and sends
-  each new command with the opposite of the tag last taken by its target
-  stop. A broadcast must carry the opposite tag of every engine that holds
-  the same command. Where two engines hold it with different tags, the
-  master first sends one of them another command (a REG_READ of ID).
+  writes) data. The master keeps one tag and toggles it for every new
+  command, whatever the target. Every stop drops its completed command when
+  a frame with the other tag passes it, whether the stop acts on that frame
+  or not. The next command to any stop therefore differs from the one it
+  holds, and two equal commands in a row, broadcasts included, are both
+  executed.
 * NOT_READY is answered while the core is in reset. For up to four
   ``ring_clk`` cycles after each edge of the core reset the answer can be
   NOT_READY or BUSY. After NOT_READY the command is sent again once the
-  core reset has ended.
-* ERROR is answered for an opcode above 3, an address that is not listed, a
-  broadcast REG_READ, a NODE_WRITE to the top's stop, a write to an ID
-  register, and a node level of D or more.
+  core reset has ended. A command that was BUSY when the core reset
+  entered is not answered and may or may not have been executed, so it is
+  sent again as well. For a node write the word may or may not have been
+  written before the reset.
+* ERROR is answered for the cases listed in interface section 6.2. An
+  opcode above 3 and a broadcast REG_READ are answered on the first pass.
+  The other cases are answered BUSY first and ERROR on the repeat. A
+  command answered ERROR is not sent again.
 
 4.2 Node write
 --------------
@@ -132,12 +140,13 @@ The sequence after power-up is listed below.
 #. Release both resets. ``ring_in_ready`` rises once every ring stop has
    left reset.
 #. Wait for the clearing sweep of 4,096 ``clk`` cycles after the core reset
-   ends. ``desc_ready`` rises when it has finished, and STATUS bit 0 then
-   reads 1.
+   ends. ``desc_ready`` rises when it has finished, 4,099 cycles after
+   ``rst_n`` is first sampled high, and STATUS bit 0 then reads 1.
 #. Load the ensemble by broadcast NODE_WRITE. The node memories are not
    cleared at power-up, so every word that a walk can read must be written.
    Writing all 256 words of every level takes D x 256 commands of at least
-   two frames each, at least 0.72 ms at D = 14.
+   two frames each. At D = 16 that is 4,096 commands, 8,192 frames of ten
+   bytes at 100 MHz, at least 0.82 ms.
 #. Enable traffic.
 
 A core reset alone keeps the node memories, so the ensemble need not be
@@ -179,7 +188,7 @@ chip's bumps, 50 um apart on each rail. The block's static IR figure holds
 only for a chip whose bumps, or the chip grid above them, supply the block
 at least this densely. The block's share of the IR limit is 3% per rail
 from those points to every cell, 2.0% on the top grid and 1.0% inside each
-partition.
+partition. No IR run has been made yet at either level.
 
 8. Views
 ========

@@ -40,8 +40,10 @@ A descriptor is transferred at a ``clk`` edge at which ``desc_valid`` and
 ``desc_ready`` are both high. The parser must hold ``desc_valid`` and
 ``desc_data`` until the transfer. ``desc_ready`` is never high in two
 consecutive cycles, so at most one descriptor is taken every two cycles.
-After the clearing sweep it is high in every second cycle, unless the
-dispatch queue is full.
+After the clearing sweep it is high in every second cycle, on a phase fixed
+by the core reset, unless the triggers that could still arrive would
+overflow the dispatch queue. In operation without contention (section 4.1)
+the queue stays empty and this never happens.
 
 A ring byte is taken at a ``ring_clk`` edge at which ``ring_in_valid`` and
 ``ring_in_ready`` are both high. A byte offered while ``ring_in_ready`` is
@@ -55,28 +57,28 @@ edge at which ``verdict_valid`` is high.
 
 The top-level ports are listed below.
 
-=====================  =====  ======  ===========  ==============================================
-Port                   Dir    Width   Clock        Function
-=====================  =====  ======  ===========  ==============================================
-``clk``                in     1       .            core clock
-``rst_n``              in     1       async        core reset, active low
-``desc_valid``         in     1       ``clk``      descriptor valid
-``desc_ready``         out    1       ``clk``      descriptor ready
-``desc_data``          in     112     ``clk``      descriptor, section 3
-``verdict_valid``      out    1       ``clk``      verdict valid
-``verdict_data``       out    32      ``clk``      verdict, section 4
-``ring_clk``           in     1       .            ring clock
-``ring_rst_n``         in     1       async        ring reset, active low
-``ring_in_valid``      in     1       ``ring_clk`` ring byte valid
-``ring_in_data``       in     8       ``ring_clk`` ring byte
-``ring_in_ready``      out    1       ``ring_clk`` ring accepts bytes
-``ring_out_valid``     out    1       ``ring_clk`` ring byte valid
-``ring_out_data``      out    8       ``ring_clk`` ring byte
-``scan_en``            in     1       .            scan shift enable, 0 in ``func``
-``test_mode``          in     1       .            test mode, 0 in ``func``
-``scan_in``            in     9       .            scan chain inputs
-``scan_out``           out    9       .            scan chain outputs
-=====================  =====  ======  ===========  ==============================================
+=====================  =====  ======  ============  ==============================================
+Port                   Dir    Width   Clock         Function
+=====================  =====  ======  ============  ==============================================
+``clk``                in     1       none          core clock
+``rst_n``              in     1       async         core reset, active low
+``desc_valid``         in     1       ``clk``       descriptor valid
+``desc_ready``         out    1       ``clk``       descriptor ready
+``desc_data``          in     112     ``clk``       descriptor, section 3
+``verdict_valid``      out    1       ``clk``       verdict valid
+``verdict_data``       out    32      ``clk``       verdict, section 4
+``ring_clk``           in     1       none          ring clock
+``ring_rst_n``         in     1       async         ring reset, active low
+``ring_in_valid``      in     1       ``ring_clk``  ring byte valid
+``ring_in_data``       in     8       ``ring_clk``  ring byte
+``ring_in_ready``      out    1       ``ring_clk``  ring accepts bytes
+``ring_out_valid``     out    1       ``ring_clk``  ring byte valid
+``ring_out_data``      out    8       ``ring_clk``  ring byte
+``scan_en``            in     1       none          scan shift enable, 0 in ``func``
+``test_mode``          in     1       none          test mode, 0 in ``func``
+``scan_in``            in     9       none          scan chain inputs
+``scan_out``           out    9       none          scan chain outputs
+=====================  =====  ======  ============  ==============================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan
 outputs are driven low in the RTL, and the chains are connected at scan
@@ -187,29 +189,39 @@ On the read of a record:
 * A word with a single-bit error is corrected. The update uses the
   corrected record, and the corrected record is written back. The counter
   ``REC_CORRECTED`` is incremented once for the descriptor.
-* A word with an uncorrectable error marks the record failed. When
-  another word of the same read had a single-bit error, only this counter
-  is incremented. The counter
-  ``REC_UNCORRECTABLE`` is incremented once for the descriptor. The record
-  is written back with valid 1, failed 1 and all other fields zero, unless
-  the descriptor has ``start`` set, which opens the record as usual.
-  A failed record gives no verdict until its slot's next ``start``.
+* A word with an uncorrectable error marks the record failed, whatever
+  the decoded valid bit holds. The counter ``REC_UNCORRECTABLE`` is
+  incremented once for the descriptor, and ``REC_CORRECTED`` is not
+  incremented even when another word of the same read had a single-bit
+  error. The record is written back with valid 1, failed 1 and all other
+  fields zero, unless the descriptor has ``start`` set, which opens the
+  record as usual. A failed record gives no verdict until its slot's next
+  ``start``.
 
 A descriptor transferred two or four cycles after an earlier descriptor of
-its slot takes that descriptor's result from the pipeline, reads nothing
-from the memory and meets no error. One transferred six or more cycles
-after the last earlier descriptor of its slot reads the memory.
+its slot takes that descriptor's result from the pipeline. The memory's
+data are not used for it, so it meets no memory error and increments
+neither counter. One transferred six or more cycles after the last earlier
+descriptor of its slot uses the memory's data.
 
 Errors are injected through the registers ``REC_FLIP0`` to ``REC_FLIP3``
-(section 6.3). A nonzero mask in ``REC_FLIPn`` is XORed into the next word
-written to record memory n, by a descriptor or by the clearing sweep, and
-the register then returns to zero.
+(section 6.3). The mask in ``REC_FLIPn`` is XORed into the next word written
+to record memory n, by a descriptor or by the clearing sweep. The four
+memories are written together, so all four registers return to zero at
+every record write. A ring write to a ``REC_FLIPn`` register in the same
+cycle as a record write wins, and its mask is kept for the next record
+write.
 
 3.4 Clearing sweep
 ------------------
 
-After the core reset ends, the top writes every record invalid. This takes
-4,096 cycles. ``desc_ready`` stays low until the sweep has finished.
+After the core reset ends, the top writes every record invalid, one slot
+every two cycles, which takes 4,096 cycles. ``desc_ready`` stays low until
+the sweep has finished. Counted from X, the first ``clk`` edge at which
+``rst_n`` is sampled high, ``desc_ready`` is first high in cycle X + 4,099,
+so the first descriptor after the reset can be transferred at edge
+X + 4,099. The delay is two synchronizer edges, one distribution edge and
+the 4,096 cycles of the sweep.
 
 4. Verdict
 ==========
@@ -236,9 +248,10 @@ in consecutive cycles.
 The trigger latency counts from the edge at which the trigger is
 transferred to the edge at which its verdict is launched on
 ``verdict_data``. Without contention it is 17 + D cycles (33 at D = 16).
-The bound is 18 + D cycles. Contention means that the engine named by the
-round-robin pointer has not yet taken the previous vector; with triggers
-at most one every two cycles and node writes pending, there is none.
+The bound is 18 + D cycles (34 at D = 16). Contention means that the
+engine named by the round-robin pointer has not yet taken the previous
+vector. With triggers at most one every two cycles there is none, whether
+node writes are pending or not.
 
 Triggers are dispatched to engines 0, 1, 2, 3, 0, ... in turn, and the
 first trigger after a core reset goes to engine 0. An engine
@@ -321,8 +334,10 @@ A walk goes on after a parity error as the word read directs.
 
 The ring passes through five stops in a fixed order: the top's stop
 (stop 0), then the stops of engines 0 to 3 (stops 1 to 4), then
-``ring_out``. Each stop delays a byte by a fixed number of ``ring_clk``
-cycles, and the order of bytes is kept.
+``ring_out``. Each stop delays a byte by one ``ring_clk`` cycle, and the
+top's ring pin registers add one cycle at each end, so a byte taken at edge
+n is driven on ``ring_out_data`` from edge n + 6. The order of bytes is
+kept.
 
 6.1 Frames
 ----------
@@ -348,18 +363,15 @@ engine stop acts and the top's stop does not, whatever the hop byte.
 
 The opcodes are listed below.
 
-======  ==============  =====================================================
-Code    Name            Action
-======  ==============  =====================================================
-0       NOP             no stop acts
-1       REG_READ        read the register at the address
-2       REG_WRITE       write data bits 39:0 to the register at the address
-3       NODE_WRITE      engines only: write a node word, section 6.4
-other   .               answered with status ERROR
-======  ==============  =====================================================
-
-A broadcast REG_READ, and a NODE_WRITE to the top's stop, are answered with
-ERROR.
+=======  ==============  =====================================================
+Code     Name            Action
+=======  ==============  =====================================================
+0        NOP             no stop acts
+1        REG_READ        read the register at the address
+2        REG_WRITE       write data bits 39:0 to the register at the address
+3        NODE_WRITE      engines only: write a node word, section 6.4
+4 to 15  reserved        answered with status ERROR
+=======  ==============  =====================================================
 
 6.2 Status and retry
 --------------------
@@ -375,7 +387,7 @@ Code    Name          Meaning
 1       DONE          the command has been executed; a read returns its data
 2       BUSY          taken or still in progress; send the same frame again
 3       NOT_READY     the core is in reset
-4       ERROR         unknown opcode or address, or a forbidden broadcast
+4       ERROR         the command is not allowed, see the list below
 ======  ============  ======================================================
 
 Each stop holds one command. A frame that a stop acts on is handled as
@@ -388,12 +400,31 @@ follows.
 * When the held command is complete and the frame repeats it (same opcode,
   tag and address, and for writes the same data), the answer is DONE, or
   ERROR if the command failed. A REG_READ has its data bytes replaced by the
-  register's value. The command is not executed again.
+  register's value, or by zeros when the answer is ERROR. The command is not
+  executed again.
 * Otherwise the frame is taken as a new command, the answer is BUSY, and the
   data bytes pass unchanged.
 
 A stop also drops a completed command when any frame passes it with the
 other tag, whether the stop acts on that frame or not.
+
+NOT_READY takes priority over ERROR. The cases answered with ERROR are
+listed below. A case answered on the first pass is not taken. The other
+cases are taken, answered BUSY, and answered ERROR on the repeat.
+
+=====================  ====================  ==================================
+Command                Stops                 Condition
+=====================  ====================  ==================================
+opcode 4 to 15         every stop that acts  always, on the first pass
+REG_READ               engines               broadcast, on the first pass
+NODE_WRITE             top                   always
+NODE_WRITE             engines               address bits 15:12 nonzero, a
+                                             level of D or more, or data bits
+                                             39:27 nonzero
+REG_READ or REG_WRITE  every stop that acts  an address that does not match
+                                             all 16 bits of a listed address
+REG_WRITE              every stop that acts  ID, or STATUS of the top
+=====================  ====================  ==================================
 
 The ring master therefore sends each command until it is answered with DONE,
 NOT_READY or ERROR, and toggles the tag for each new command, so that two
@@ -405,10 +436,11 @@ issue cycle in which no vector waits (section 7.2).
 -------------
 
 Registers are 40 bits wide in the frame. Unused bits read 0 and are ignored
-when written. Writing a counter clears it, whatever the data. Counters of
-32 bits wrap, and counters of 16 bits saturate at 0xFFFF. All registers are
-in the ``clk`` domain and are cleared by the core reset. An address not
-listed is answered with ERROR.
+when written. Writing a counter clears it, whatever the data. A counter
+write in the same cycle as a counted event leaves the counter at 0, and the
+event is lost. Counters of 32 bits wrap, and counters of 16 bits saturate
+at 0xFFFF. All registers are in the ``clk`` domain and are cleared by the
+core reset. An address not listed is answered with ERROR.
 
 The top's stop (stop 0) holds the registers below.
 
@@ -423,8 +455,8 @@ Address    Name                   Bits   Content
 0x0012     VERDICTS               32     verdicts delivered
 0x0013     REC_CORRECTED          16     descriptors with a corrected read
 0x0014     REC_UNCORRECTABLE      16     descriptors with an uncorrectable read
-0x0020     REC_FLIP0 .. 3         39     error injection masks of record
- .. 0x0023                               memories 0 to 3, section 3.3
+0x0020+n   REC_FLIPn              39     error injection mask of record
+                                         memory n (n = 0 to 3), section 3.3
 =========  =====================  =====  =====================================
 
 Each engine's stop (stops 1 to 4) holds the registers below.
@@ -439,21 +471,26 @@ Address    Name                   Bits   Content
                                          parity error
 0x0012     FORMAT_ERRORS          16     vectors with an interior node at the
                                          last level
-0x0020     NODE_FLIP              34     error injection mask, section 6.4
+0x0020     NODE_FLIP              34     error injection mask, written from
+                                         data bits 33:0, section 6.4
 =========  =====================  =====  =====================================
 
-ID and STATUS are read only. A write to them is answered with ERROR.
+ID and STATUS are read only.
 
 6.4 Node writes
 ---------------
 
 A NODE_WRITE carries the level in address bits 11:8, the word address in
 bits 7:0 and the node fields (bits 26:0 of the word) in data bits 26:0.
-Other address and data bits must be 0. A level of D or more is answered
-with ERROR. The engine forms the stored word: bits 26:0 from the frame,
-bit 27 their even parity, bits 33:28 zero. A nonzero ``NODE_FLIP`` is XORed
-into the stored word of the next NODE_WRITE, and the register then returns
-to zero. This is how node memory errors are injected.
+Other address and data bits must be 0 (section 6.2). The engine forms the
+stored word: bits 26:0 from the frame, bit 27 their even parity, bits 33:28
+zero.
+
+Node memory errors are injected through ``NODE_FLIP``, which reads back the
+mask last written. The mask is XORed into the stored word of the next
+NODE_WRITE that is executed, and the register then returns to zero. A
+NODE_WRITE answered with ERROR leaves the mask in place. A flip in bits
+33:28 is stored but is not a parity error (section 5.4).
 
 A broadcast NODE_WRITE loads the same word into all four engines, which
 round-robin dispatch requires.
@@ -470,11 +507,13 @@ ready signal allows (section 3.2).
 7.2 Node writes and walks
 -------------------------
 
-A node write travels down the engine's pipeline in an issue cycle in which
-no vector waits. It therefore never takes an issue cycle from a vector, and
-never changes the latency of a trigger. A vector's eight walks issue in
-eight consecutive cycles, so a node write lands either before all of them
-read that level or after all of them. During a sustained burst at one
+A node write enters the engine's pipeline in the first issue cycle in which
+the engine holds no vector, and travels down it in that cycle's slot. It
+therefore never takes an issue cycle from a vector, and never changes the
+latency of a trigger. A vector taken at the edge that ends that issue cycle
+is not delayed, and all its walks read the new word. A vector's eight walks
+issue in eight consecutive cycles, so a node write lands either before all
+of them read that level or after all of them. During a sustained burst at one
 trigger every two cycles no issue cycle is free, and a node write stays
 BUSY until the burst pauses.
 
@@ -497,8 +536,11 @@ Verdicts leave in trigger order (section 4).
 While the core is in reset, and for up to four ``ring_clk`` cycles after
 each edge of the core reset, commands are answered NOT_READY or BUSY. A
 command taken before the core reset entered may or may not have been
-executed. Node memories keep their contents through a core reset. Registers
-and counters are cleared by it.
+executed, and it is not answered. This includes a node write that is still
+waiting for an issue cycle or travelling down the pipeline, whose word may
+or may not have been written. The master sees NOT_READY and sends the
+command again after the reset. Node memories keep their contents through a
+core reset. Registers and counters are cleared by it.
 
 8. Resets
 =========
@@ -542,7 +584,7 @@ on, and every frame in the ring, are lost. The core keeps classifying. A
 command taken by a stop before the reset may or may not be executed.
 
 When the reset ends, all stops leave it at the same ``ring_clk`` edge, and
-``ring_in_ready`` rises at that edge or later. The first byte taken after
+``ring_in_ready`` rises one edge later. The first byte taken after
 that is byte 0 of a frame.
 
 9. Ports of tree_engine
@@ -551,33 +593,34 @@ that is byte 0 of a frame.
 The partition's ports are listed below. ``vector_features`` and
 ``vector_tag`` form a bus shared by the four engines, and each engine has its
 own ``vector_valid`` and ``vector_ready``. ``rst_n`` and ``ring_rst_n`` come
-from the top's reset registers and are synchronous to their clocks.
+straight from the top's reset synchronizers and are synchronous to their
+clocks. The engine registers each of them once at its entry.
 
-========================  =====  ======  ===========  ================================
-Port                      Dir    Width   Clock        Function
-========================  =====  ======  ===========  ================================
-``clk``                   in     1       .            core clock
-``rst_n``                 in     1       ``clk``      core reset, synchronized
-``ring_clk``              in     1       .            ring clock
-``ring_rst_n``            in     1       ``ring_clk`` ring reset, synchronized
-``vector_valid``          in     1       ``clk``      vector offered
-``vector_ready``          out    1       ``clk``      registered, vector taken
-``vector_features``       in     128     ``clk``      features, section 3.2
-``vector_tag``            in     16      ``clk``      tag of the trigger
-``result_valid``          out    1       ``clk``      result valid, one cycle
-``result_class``          out    3       ``clk``      class
-``result_margin``         out    6       ``clk``      margin
-``result_unknown``        out    1       ``clk``      unknown
-``result_tag``            out    16      ``clk``      tag
-``ring_in_valid``         in     1       ``ring_clk`` ring byte from the previous stop
-``ring_in_data``          in     8       ``ring_clk`` ring byte
-``ring_out_valid``        out    1       ``ring_clk`` ring byte to the next stop
-``ring_out_data``         out    8       ``ring_clk`` ring byte
-``scan_en``               in     1       .            scan shift enable
-``test_mode``             in     1       .            test mode
-``scan_in``               in     3       .            chains: 0, 1 core, 2 ring
-``scan_out``              out    3       .            chains: 0, 1 core, 2 ring
-========================  =====  ======  ===========  ================================
+========================  =====  ======  ============  ================================
+Port                      Dir    Width   Clock         Function
+========================  =====  ======  ============  ================================
+``clk``                   in     1       none          core clock
+``rst_n``                 in     1       ``clk``       core reset, synchronized
+``ring_clk``              in     1       none          ring clock
+``ring_rst_n``            in     1       ``ring_clk``  ring reset, synchronized
+``vector_valid``          in     1       ``clk``       vector offered
+``vector_ready``          out    1       ``clk``       registered, vector taken
+``vector_features``       in     128     ``clk``       features, section 3.2
+``vector_tag``            in     16      ``clk``       tag of the trigger
+``result_valid``          out    1       ``clk``       result valid, one cycle
+``result_class``          out    3       ``clk``       class
+``result_margin``         out    6       ``clk``       margin
+``result_unknown``        out    1       ``clk``       unknown
+``result_tag``            out    16      ``clk``       tag
+``ring_in_valid``         in     1       ``ring_clk``  ring byte from the previous stop
+``ring_in_data``          in     8       ``ring_clk``  ring byte
+``ring_out_valid``        out    1       ``ring_clk``  ring byte to the next stop
+``ring_out_data``         out    8       ``ring_clk``  ring byte
+``scan_en``               in     1       none          scan shift enable
+``test_mode``             in     1       none          test mode
+``scan_in``               in     3       none          chains: 0, 1 core, 2 ring
+``scan_out``              out    3       none          chains: 0, 1 core, 2 ring
+========================  =====  ======  ============  ================================
 
 A vector is taken at an edge at which ``vector_valid`` and ``vector_ready``
 are both high. ``vector_ready`` is high in the cycle before an edge at which
@@ -585,3 +628,5 @@ the engine can take a vector: the edge at which the previous vector's tree 7
 issues, or any edge while the engine holds no vector. Node writes never hold
 ``vector_ready`` low. The result of a vector taken at edge 6 is registered
 at edge 16 + D, and ``result_valid`` is high for that one cycle.
+``result_class``, ``result_margin``, ``result_unknown`` and ``result_tag``
+are not reset and are defined only while ``result_valid`` is high.

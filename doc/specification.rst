@@ -62,14 +62,33 @@ sizing parameter                           ``TREE_DEPTH`` (D)
 1.2 Size
 --------
 
-The tree depth D sets the size. D = 14 is planned, and a depth from 12 to
-16 is accepted. Each partition holds D node SRAMs and the top holds four
-record SRAMs, so the design holds 4D + 4 SRAMs (60 at D = 14). The estimate
-is 22,000 placed cells for each partition and 14,000 at the top, about
-102,000 in all. The first synthesis counts the cells, and D is then set
-within 12 to 16 to bring the placed total nearest 102,000. The trigger
-latency bound moves one cycle per level, and the throughput does not
-depend on D.
+The tree depth D sets the size. Each partition holds D node SRAMs and the
+top holds four record SRAMs, so the design holds 4D + 4 SRAMs. The plan
+estimated 22,000 placed cells for each partition and 14,000 at the top at
+D = 14, about 102,000 in all, and left D to be set within the accepted
+range of 12 to 16 so that the placed total comes nearest 102,000.
+
+The first synthesis (runs/cell_count.rst, RTL of commit d2b6b9a) counted the
+cells listed below, without the SRAMs. The partition was synthesized at
+three depths to measure the cost of one level.
+
+===================  =====  ======  =====  ===============
+Level                D      Cells   Flops  Plan estimate
+===================  =====  ======  =====  ===============
+``tree_engine``      12     11,814  2,675
+``tree_engine``      14     13,258  3,025  22,000
+``tree_engine``      16     14,666  3,375
+``flow_classifier``  any    9,928   2,656  14,000
+===================  =====  ======  =====  ===============
+
+One level costs about 714 cells and 175 flops, and the top does not depend
+on D. Every accepted depth leaves the design short of the estimate, and
+D = 16 comes nearest, with 4 x 14,666 + 9,928 = 68,592 cells, 67% of
+102,000. No logic is added to close the gap. D = 16 is the design's value.
+It gives 68 SRAMs, a trigger latency of 33 cycles and a bound of 34
+(section 4.1). The throughput does not depend on D. Clock tree and hold
+buffers are not in these counts, and hold repair at the SRAM inputs may add
+up to 3,000 cells to each partition.
 
 2. Top level
 ============
@@ -92,7 +111,7 @@ Unit                    Function
 ``feature_builder``     record update and the trigger's feature vector
 ``engine_dispatch``     round-robin dispatch, dispatch queue and the vector
                         bus
-``verdict_merge``       result queue and the verdict output registers
+``verdict_merge``       result entries and the verdict output register
 ``ring_stop``           ring stop 0 with its crossing into ``clk``
 ``counter_bank``        registers and counters of stop 0
 ======================  ======================================================
@@ -102,68 +121,112 @@ Unit                    Function
 
 A record is 128 data bits in four 32-bit words, one word in each record
 SRAM at the slot's address. Each word carries a (39,32) SEC-DED code
-(interface section 3.3). The record SRAMs are single-port, so every
-two-cycle slot is split into a read half and a write half. ``desc_ready``
-is asserted only in cycles at which a transfer places the descriptor's read
-in a read half. This keeps the rate of one descriptor every two cycles
-without a second memory port.
+(interface section 3.3). The fields are placed in the words as listed
+below.
 
-A descriptor transferred at edge 0 reads its record at edge 1. The raw
-words are registered at edge 2, the corrected record at edge 3, and the
-updated record with the trigger's features at edge 4. The updated record is
-encoded and written in the next write half, at edge 6. A corrected
-single-bit error is written back with the update and counted. A double-bit
-error marks the record failed, and a failed record gives no verdict until
-its slot's next start bit (DR-8).
+======  =======  ==============================
+Word    Bits     Field
+======  =======  ==============================
+0       15:0     ``min_length``
+0       31:16    ``max_length``
+1       15:0     ``min_gap``
+1       31:16    ``max_gap``
+2       15:0     ``last_time``
+2       31:16    ``sum_length`` bits 15:0
+3       1:0      ``sum_length`` bits 17:16
+3       4:2      ``count``
+3       5        ``failed``
+3       6        ``valid``
+3       31:7     zero
+======  =======  ==============================
+
+An invalid record is four all-zero words, because the code word of zero is
+zero.
+
+The record SRAMs are single-port, so reads and writes must fall in
+different cycles. ``desc_ready`` is driven from a register that can be high
+only in every second cycle of a free-running phase register, which the core
+reset clears. Every transfer therefore falls on an edge of the same parity. A
+descriptor transferred at edge 0 reads its record at edge 1. The raw words
+are registered at edge 2, the corrected record at edge 3, and the updated
+record with the trigger's features at edge 4. The updated record is encoded
+and written at edge 6, five cycles after its read. Reads thus fall on odd
+and writes on even edges, counted from any transfer, and never meet. This
+keeps the rate of one descriptor every two cycles without a second memory
+port.
+
+A corrected single-bit error is written back with the update and counted.
+An uncorrectable error marks the record failed whatever its decoded valid
+bit holds, unless the descriptor has its start bit set, which opens the
+record. A failed record gives no verdict until its slot's next start bit
+(DR-8). A read with one corrected word and another uncorrectable one is
+counted only as uncorrectable.
 
 2.3 Same-slot bypass
 --------------------
 
 Descriptors of one flow can arrive two cycles apart, so a read can return a
-record whose update is still in the pipeline. The update stage therefore
-compares the slot of each descriptor with the slots of the two updates
-ahead of it and takes the result of the youngest match in place of the
-read. A bypassed descriptor uses no word from the memory and meets no
-memory error. The source of the record is listed below by the distance to
-the last earlier descriptor of the same slot.
+record whose update is still in the pipeline. The slot in the input
+register is compared with the slot in stage 2 and with the slot in the
+update register. A descriptor two cycles behind one of its slot takes that
+descriptor's update from the update register straight into its own stage 3.
+One four cycles behind takes it from a two-deep history of updates, which
+holds each update until its write has passed. The memory read is still
+issued for a bypassed descriptor, but its data and error flags are
+discarded, so it meets no memory error. The source of the record is listed
+below by the distance to the last earlier descriptor of the same slot.
 
 =======================  ==================================================
 Distance in cycles       Record used by the update
 =======================  ==================================================
-2                        result of the update two cycles ahead
-4                        result of the update four cycles ahead, held for
-                         the write
+2                        update register, at stage 4
+4                        update history, second entry
 6 or more                record read from the memory
 =======================  ==================================================
 
-The bypass path runs from the update and write registers, around the SEC-DED
-correction, into the update logic beside the four record SRAMs. It is one
-of the paths judged at placement.
+The bypass path runs from the update register and the history through one
+multiplexer into the stage-3 register, beside the four record SRAMs, and
+passes around the SEC-DED correction.
 
 2.4 Clearing sweep
 ------------------
 
 After the core reset ends, ``record_store`` writes every record invalid,
-one record every two cycles, so the 2,048 records take 4,096 cycles.
-``desc_ready`` stays low until the sweep has finished, and bit 0 of the
-STATUS register reports it.
+slots 0 to 2047 in order, one every two cycles, so the sweep takes 4,096
+cycles. Each sweep write takes the ``REC_FLIP`` masks like any record
+write. ``desc_ready`` stays low until the sweep has finished, and bit 0 of
+the STATUS register reports it. Interface section 3.4 gives the edge at
+which ``desc_ready`` first rises.
 
 2.5 Dispatch and verdict merge
 ------------------------------
 
 ``engine_dispatch`` loads each trigger into the dispatch register and names
-the target engine by a round-robin pointer. The vector (128 feature bits and
-the 16-bit tag) travels on one 144-bit bus that runs past the west edges of
-all four partitions, and each engine has its own ``vector_valid`` and
-``vector_ready``. A vector waits in the dispatch register until its engine's
-registered ``vector_ready`` is high. A four-entry dispatch queue holds the
-triggers behind a waiting vector, and ``desc_ready`` falls before the queue
-can overflow.
+the target engine by a round-robin pointer. The four ``vector_valid`` lines
+come from a one-hot register. The vector (128 feature bits and the 16-bit
+tag) travels on one 144-bit bus that runs past the west edges of all four
+partitions. A vector waits in the dispatch register until its engine's
+registered ``vector_ready`` is high, and a four-entry FIFO behind the
+dispatch register holds the triggers that arrive meanwhile.
 
-``verdict_merge`` takes up to four results in one cycle into a small queue
-and sends one verdict a cycle. The verdict stream has no ready. The queue
-drains at one verdict a cycle and fills at one every two cycles on average,
-so it never has to hold a verdict back.
+``desc_ready`` is set for the next transfer only while the following count
+is at most 4: the descriptor in the input register, the descriptors in
+stages 1 to 3, a trigger in stage 4, and the vectors in the dispatch
+register and the FIFO. Every descriptor in flight is counted as a possible
+trigger, so the five places hold every trigger even if no engine takes a
+vector. Without contention the count does not reach 5 in a burst, and the
+ready is not held back. An assertion in the RTL checks the FIFO for
+overflow.
+
+``verdict_merge`` holds one result entry for each engine and reads the
+entries round-robin, in the order of dispatch, which is trigger order. A
+result goes straight to the verdict output register when nothing waits.
+The entries never overflow in the base revision. There is one vector bus,
+so vectors are taken at most one per edge, and every engine has the same
+fixed latency. Results therefore arrive in trigger order, at most one per
+edge, and each leaves at the next edge. An assertion in the RTL checks
+every entry for overflow. The verdict stream has no ready, and none is
+needed.
 
 3. Tree engine
 ==============
@@ -194,49 +257,66 @@ A vector is held in the input register for eight cycles while
 ``walk_issue`` starts tree 0 to tree 7, one a cycle. The root of tree t is
 word t of level 0. The engine takes the next vector at the edge at which
 the previous vector's tree 7 issues, and its registered ``vector_ready`` is
-high in the cycle before that edge. An issue cycle in which no vector waits
-is a bubble, and only a bubble may carry a node write.
+high in the cycle before that edge. An issue cycle in which the engine
+holds no vector is a bubble, and only a bubble may carry a node write.
 
 3.3 Stage
 ---------
 
 Stage L contains the SRAM of level L and the logic that turns its word into
-the address of level L+1. Each stage copies the vector into its own feature
-register as the vector's first walk enters it, so the input register is
-free again at the issue of tree 7 (DR-1). The stage compares all eight
-features with the word's threshold in parallel and selects one result bit by
-the feature index. The next address is the child pair pointer with that bit
-appended. The SRAM's data thus reach the next SRAM's address pins through
-one comparator and one 8:1 bit select, with no register between them. This
-is the critical path of the engine (section 9.1).
+the address of level L+1. Each stage copies the vector into its own 144-bit
+feature register as the vector's tree 0 enters it, and holds it for the
+other seven trees, so the input register is free again at the issue of
+tree 7 (DR-1). The stage compares all eight features with the word's
+threshold in parallel and selects one result bit by the feature index. The
+next address is the child pair pointer with that bit appended. Each compare
+is a log-depth tree of greater and equal flags (``threshold_compare``),
+because synthesis maps the plain comparison to an 11-cell ripple chain. The
+read enable of the next SRAM is one AND-OR of the leaf bit (bit 26) with
+the walk state. The SRAM's data thus reach the next SRAM's address pins
+through one comparator and one 8:1 bit select, with no register between
+them. This is the critical path of the engine (section 9.1).
 
 A walk that reads a leaf carries its weights through the remaining stages,
 and those stages do not read their SRAMs for it. The parity of each word is
-checked from a register beside the address path, so the check adds no delay
-to the walk. The data pins of a 256x34 SRAM lie low on its pin edge and the
-address pins high, so the stage logic is placed at the mouth of the pin
-channel between them.
+checked beside the address path into the next stage's walk register, so
+the check adds no delay to the walk. The data pins of a 256x34 SRAM lie low
+on its pin edge and the address pins high, so the stage logic is placed at
+the mouth of the pin channel between them.
 
 3.4 Accumulator and class select
 --------------------------------
 
 ``leaf_accumulator`` adds the weights of the eight trees' leaves into eight
-6-bit sums. ``class_select`` picks the largest sum, ties going to the lower
-class, forms the margin to the second largest, and registers the result
-with the unknown flag (interface section 5.4).
+6-bit sums. Tree 0 of a vector restarts the sums, because tree 0 of the
+next vector can follow tree 7 directly. A walk that met a parity or format
+error still adds its weights. ``class_select`` uses two edges. The winner
+is registered at edge 15 + D, a class winning when it beats every lower
+class and at least equals every higher one, so ties go to the lower class.
+The margin to the second largest sum is formed in the next cycle and
+registered with the result and the unknown flag at edge 16 + D. An unknown
+verdict is forced to class 0 and margin 0 (interface section 5.4).
 
 3.5 Node loader
 ---------------
 
-``node_loader`` turns a ring node write into a write token. The token waits
-for a bubble at issue and travels down the pipeline in that bubble to its
-stage, where it writes the SRAM in the cycle that no walk uses. A vector's
-eight walks issue in eight consecutive cycles, so a token never falls
-between them, and a node write never takes an issue cycle from a vector
-(DR-2). Broadcast writes load the same ensemble into all four engines, which
-round-robin dispatch requires. A reload while traffic runs gives verdicts
-from a mix of old and new nodes until every engine has answered DONE to the
-last node write (interface section 7.3).
+``node_loader`` turns an accepted ring node write into a write token. The
+token enters a D-bit shift register, one bit for each level, in the first
+issue cycle in which the engine holds no vector, and moves down one level a
+cycle in the slot of that cycle, in step with the walks. It stops at its
+own level, where it writes the SRAM in the cycle that no walk uses. The
+address select of each SRAM is its token bit, a plain register, and the
+write enable is the AND of the token bit and the held level select, so
+neither adds to the stage path. The engine replies one cycle after the SRAM
+write, and the ring answers DONE on the next repeat of the frame. A core
+reset drops a token that is waiting or travelling.
+
+A vector's eight walks issue in eight consecutive cycles, so a token never
+falls between them, and a node write never takes an issue cycle from a
+vector (DR-2). Broadcast writes load the same ensemble into all four
+engines, which round-robin dispatch requires. A reload while traffic runs
+gives verdicts from a mix of old and new nodes until every engine has
+answered DONE to the last node write (interface section 7.3).
 
 4. Latency and rate
 ===================
@@ -246,13 +326,13 @@ last node write (interface section 7.3).
 
 The trigger latency counts from the edge at which the trigger is transferred
 to the edge at which its verdict is launched. The pipeline uses 17 + D
-edges, and the bound is 18 + D (32 cycles at D = 14), so one cycle is kept
+edges, and the bound is 18 + D (34 cycles at D = 16), so one cycle is kept
 in reserve. The edges are assigned to the units as listed below, for any D
-and for D = 14. Interface section 4.1 gives the same edges as seen at the
+and for D = 16. Interface section 4.1 gives the same edges as seen at the
 ports.
 
 =================  ============  ============================================
-Edge               At D = 14     Unit and register
+Edge               At D = 16     Unit and register
 =================  ============  ============================================
 0                  0             ``descriptor_input``, input register
 1                  1             ``record_store``, record read
@@ -261,11 +341,11 @@ Edge               At D = 14     Unit and register
 5                  5             ``engine_dispatch``, dispatch register on
                                  the vector bus
 6                  6             ``walk_issue``, engine input register
-7 + t + L          7 to 27       ``tree_stage`` L, read by tree t
-14 + D             28            ``leaf_accumulator``, sums
-15 + D             29            ``class_select``, class and margin
-16 + D             30            ``class_select``, engine result register
-17 + D             31            ``verdict_merge``, verdict output register
+7 + t + L          7 to 29       ``tree_stage`` L, read by tree t
+14 + D             30            ``leaf_accumulator``, sums
+15 + D             31            ``class_select``, winner
+16 + D             32            ``class_select``, engine result register
+17 + D             33            ``verdict_merge``, verdict output register
 =================  ============  ============================================
 
 4.2 Rate
@@ -281,7 +361,7 @@ verdicts per 1,000 cycles, with every trigger latency at most 18 + D.
 The rate leaves no spare cycle. If the input register were freed only
 when tree 7 had left stage 0, an engine would take a vector every nine
 cycles. Four engines would then carry four vectors in nine cycles, the
-latency would reach 33 cycles from the ninth trigger of a burst, and the
+latency would pass the bound from the ninth trigger of a burst, and the
 dispatch queue would fill after about 30 triggers (DR-1). The per-stage
 feature register removes that cycle.
 
@@ -300,17 +380,24 @@ asynchronous. Both enter the top at their pins (``clk`` on the west edge,
 ----------
 
 Both resets are asynchronous at the pins. Each is synchronized in its own
-domain by a two-register synchronizer at the top and is distributed to the
-units and the partitions through equal register stages, so all ring stops
-leave reset in the same ``ring_clk`` cycle. Every other register uses a
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
-reset edges are given in interface section 8.
+domain by a two-register ``reset_sync`` at the top. The synchronizer
+outputs go straight to the ``rst_n`` and ``ring_rst_n`` pins of the
+partitions, and each engine registers them once at its entry. The top's own
+units take them through one register that matches that stage. The top and
+every engine thus enter and leave reset at the same edge, and all ring
+stops leave reset in the same ``ring_clk`` cycle. Every register uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset,
+and only control state is reset. The reset edges are given in interface
+section 8.
 
-Reset entry is defined at the synchronized edge. Every ready output falls
-at that edge, and a descriptor transferred in the two cycles before it is
-dropped with the rest of the work in flight, so no port accepts a transfer
-while the logic behind it is in reset (DR-7). ``ring_in_ready`` is low while
-any ring stop is in reset and rises once all have left it.
+Reset entry is defined at the synchronized edge. ``desc_ready`` is its
+register ANDed with the core synchronizer's output, so it falls one edge
+ahead of the distributed reset, and a descriptor transferred in the two
+cycles before that edge is dropped with the rest of the work in flight. No
+port accepts a transfer while the logic behind it is in reset (DR-7).
+``ring_in_ready`` is a register of the distributed ring reset ANDed with
+the ring synchronizer's output. It falls with the synchronizer and rises
+one ``ring_clk`` edge after every stop has left reset.
 
 A core reset alone drops all work in flight, clears the registers and
 counters, holds ``desc_ready`` and every ``vector_ready`` low, and starts
@@ -331,26 +418,58 @@ before the reset ends.
 
 Each ring stop passes a command into ``clk`` by a toggle request through a
 two-register synchronizer, with the command held stable until the reply
-returns. The reply crosses back the same way. Each domain's reset state also
-crosses to the other through a synchronizer. Both ends of the handshake are
-cleared while either domain is in reset, and NOT_READY is answered from the
-crossed core reset state.
+returns. The reply crosses back the same way. Each domain's reset state
+also crosses to the other through a synchronizer. Both ends of the
+handshake are cleared while either domain is in reset, and NOT_READY is
+answered from the crossed core reset state.
+
+The ring side's view of the core reset is echoed back to ``clk`` through a
+third synchronizer. The core side stays cleared until the echo shows the
+core up, so a request toggle left from before the reset is already back at
+zero when the core side starts to compare it, and it cannot be read as a
+new command. The ring side follows the reply toggle in every cycle, reset
+included, so an edge left by a core-side clear is absorbed while no command
+is held.
 
 Without the crossed reset state, a ring reset after an odd number of
 completed commands clears the request toggle, and the core reads a new
 request and executes a cleared command (an all-zero node write). A core
-reset alone would repeat or lose a command (DR-6). These crossings, one set
-in each of the five stops, are the only paths between the two domains.
+reset alone would repeat or lose a command (DR-6). These crossings, five
+synchronizers and the held command and reply words in each of the five
+stops, are the only paths between the two domains apart from the reset
+pins.
+
+5.4 Ring stop
+-------------
+
+A stop registers each byte once, so a byte passes a stop in one
+``ring_clk`` cycle, and the top's pin registers at ``ring_in`` and
+``ring_out`` add one cycle each. The stop counts the bytes of a frame from
+byte 0 after its reset. When byte 3 arrives it decides whether the frame
+repeats its held command and whether that command is still in progress,
+and it keeps that decision for bytes 4 to 9. NOT_READY is decided at byte 9
+from the crossed core reset state at that moment. A stop drops its
+completed command when byte 1 of any frame carries the other tag. The ring
+master toggles one tag for every new command, whatever the target, so the
+next command to any stop differs from the one it holds, and two equal
+commands in a row are both executed.
 
 6. Clock gating and scan
 ========================
 
-The registers of each stage, the record pipeline and the counters are
-clock gated. Each gate is an integrated clock gate behind the ``clock_gate``
-wrapper, and its enable is held on while ``scan_en`` is high. Every flop is
-scanned. A chain stays in one clock domain, so no lockup latch is needed
-between the domains. The chains of the top are listed below. Partition
-chains 0 and 1 are core chains and chain 2 is its ring chain.
+Registers that load only with a valid are clock gated. In each engine the
+input register, the feature copy of each stage, the sums and the three
+counters have a gate each, D + 5 gates in all (21 at D = 16). The top has
+22, on the record pipeline stages, the write and history registers, the
+dispatch register and FIFO entries, the result entries and the verdict
+output, the counters and the injection masks. Each gate is an integrated
+clock gate behind the ``clock_gate`` wrapper, and its enable is held on
+while ``scan_en`` is high.
+
+Every flop is scanned. A chain stays in one clock domain, so no lockup
+latch is needed between the domains. The chains of the top are listed
+below. Partition chains 0 and 1 are core chains and chain 2 is its ring
+chain.
 
 =======  ============  =======================================================
 Chain    Clock         Contents
@@ -360,6 +479,15 @@ Chain    Clock         Contents
 8        ``ring_clk``  the top's ring stop, then the ring chains of engines
                        0 to 3 in ring order
 =======  ============  =======================================================
+
+In the RTL the core chains of engine e enter at ``scan_in[2e]`` and
+``scan_in[2e+1]``, and the ring chain runs from ``scan_in[8]`` through
+engines 0 to 3. The engines' other scan outputs are left open and
+``scan_out`` is tied to 0, because the flops are replaced and the chains
+are stitched in the layout. At D = 14 the stitched chains hold 1,724 to
+1,726 flops on chains 0 to 7 and 957 on chain 8 (runs/scan.rst), and the
+partition passed its shift simulation. The chains at D = 16 have not been
+stitched.
 
 The modes are set by two pins. In ``shift``, ``scan_en`` and ``test_mode``
 are 1 and both clocks run at 10 ns. In ``func`` both pins are 0. The
@@ -377,9 +505,9 @@ final revision (section 10) starts at 54% utilization, counted as the
 OpenROAD floorplan and the sign-off figure count it, as standard-cell area
 after scan replacement plus macro area over the core area (DR-10). Counted
 over the core less the macros, 54% would need an outline of about 142 by 71
-um, which cannot hold the SRAM row with its pin channels. The outline
-follows from the formulas below, with A_cell the final revision's cell area
-and A_macro = D x 8.93 um x 42.0 um.
+um at D = 14, which cannot hold the SRAM row with its pin channels. The
+outline follows from the formulas below, with A_cell the final revision's
+cell area and A_macro = D x 8.93 um x 42.0 um.
 
 ::
 
@@ -387,9 +515,8 @@ and A_macro = D x 8.93 um x 42.0 um.
    W      = sqrt(2 x A_core)
    H      = W / 2
 
-The sizes below are estimates from the planned cell area and are replaced
-by the first synthesis of the final revision. The cell area at other depths
-is scaled by D / 14. The row is the SRAM row of section 7.2.
+The plan's estimates, from the planned cell area scaled by D / 14, are
+listed below. The row is the plan's SRAM row of section 7.2.
 
 .. list-table::
    :header-rows: 1
@@ -423,19 +550,34 @@ is scaled by D / 14. The row is the SRAM row of section 7.2.
      - 183.5 x 91.7
      - 179.7
      - 3.8
-   * - chosen D, measured at first synthesis
-     -
-     -
-     -
-     -
-     -
-     -
 
-The outline at D = 14 is rounded to about 170 by 85 um for the top's first
-estimate. The base revision has about 8% less logic (2,500 um2 at D = 14)
-and starts at 52.6%, 1.4 points lower. At D = 16 the row leaves less than 2
-um at each end, so that depth needs narrower channels or a longer outline,
-and the floorplan run at the chosen depth decides.
+The outline at D = 16 is derived below as in runs/cell_count.rst. The cell
+area is counted from the LEF footprints, as the floorplan counts it, which
+is about 8% more than the Liberty area of the synthesis (1,832 um2). The
+footprints and the scan replacement are those of the floorplan of run
+te-06. The SEC-DED logic of the final revision has not been synthesized, so
+the planned 8% is added for it.
+
+=================================================  ==========
+Item                                               um2
+=================================================  ==========
+cells at the floorplan, LEF footprints             1,985
+scan replacement                                   246
+base revision after scan replacement               2,231
+final revision, 8% more logic                      2,410
+16 SRAMs of 8.93 x 42.0 um                         6,001
+core for 54%, (2,410 + 6,001) / 0.54               15,576
+=================================================  ==========
+
+A 2:1 core of 15,576 um2 is 176.5 by 88.2 um. On the site grid it is
+176.418 by 88.29 um (3,267 sites by 327 rows), on which the final revision
+starts at 54.0% and the base at 52.9%. The base is only 1.1 points lower,
+because the macros are more than two thirds of the counted area and do not
+grow. The die adds one row below the core, so that the bottom rail of each
+pin channel reaches a strap (runs/te-03.rst), and is 176.418 by 88.56 um.
+The outline is smaller than the plan's estimate at D = 16 because the
+partition synthesized to far fewer cells than planned. Run te-06 placed the
+partition in this outline at 54% of the core.
 
 7.2 SRAM row and channels
 -------------------------
@@ -449,20 +591,28 @@ routing blockage stops at M4, so M5 and M6 cross the SRAMs.
 Neighbouring SRAMs are mirrored in pairs, so the two pin sides of a pair
 face one common channel. A channel then carries 158 signal pins, of which 88
 are SRAM inputs that may need hold buffers (the SRAM hold time is 50 ps at
-every corner). The channel width is set by the vertical tracks that those
-pins need inside it, on M3 (pitch 0.036 um) and M5 (pitch 0.048 um), at 70%
-of the tracks usable.
+every corner). The plan set the channel width by the vertical tracks that
+those pins need inside it, on M3 (pitch 0.036 um) and M5 (pitch 0.048 um),
+at 70% of the tracks usable.
 
 ::
 
-   w_channel = 158 / (0.7 x (1/0.036 + 1/0.048)) = 4.6 um
+   w_tracks = 158 / (0.7 x (1/0.036 + 1/0.048)) = 4.6 um
 
-Two hold buffers on each input (176 HB1xp67 cells, 10.3 um2) fill about 5%
-of a 4.6 by 42 um channel. The row at D = 14 is 14 x 8.93 + 7 x 4.6 =
-157.2 um, which leaves 7 um at each end of a 171.6 um outline. Without
-mirroring, 14 channels would need 189 um, more than the outline. At an odd
-depth the last SRAM has a channel of its own. These figures rest on the
-SRAMs' abstract views and are estimates until the floorplan run.
+The floorplan places the SRAMs 0.54 um from each end of the core, with the
+pairs 1.08 um apart back to back, and gives the rest of the row to the D/2
+channels. At D = 16 that is
+
+::
+
+   w_channel = (176.418 - 2 x 0.54 - 16 x 8.93 - 7 x 1.08) / 8 = 3.11 um
+
+and 4.74 um at D = 14, as placed in te-04. The hold buffers of two SRAMs at
+half density, with about 1 um for the pin escapes, need 2.56 um of channel
+(runs/cell_count.rst), which 3.11 um holds. It is less than the 4.6 um of
+the track count, so whether the channels route at D = 16 is open until a
+global route has been run. No global route has been run at either depth.
+At an odd depth the last SRAM has a channel of its own.
 
 The feature pipeline, the accumulator and class select run in the band
 north of the row. Each stage's logic is placed at the north mouth of its
@@ -477,23 +627,27 @@ The partition's pins are placed by side as listed below.
 Side     Pins     Ports
 =======  =======  =========================================================
 west     176      vector input (146) on the band north of the row, ring
-                  (18), clocks and resets (4), scan and test (8)
-east     27       result output
+                  (18), clocks and resets (4), scan and test (8) beside
+                  level 0
+east     27       result output, on the band north of the row
 north    0
 south    0
 =======  =======  =========================================================
 
-The 146 vector pins share 43.8 um of the west edge, one pin every 0.30 um,
-on M4 and M6.
+The band begins 44.0 um above the die's south edge. At D = 16 the 146
+vector pins share its 44.6 um of the west edge, about one pin every
+0.31 um. The ring, clock, reset and test pins stand on the west edge
+between 2 and 42 um.
 
 7.4 Top
 -------
 
 The top stacks the four partitions in one column, all in R0, with channels
-of 10 um between them (12 um at most). Every partition's ring, scan and
-vector pins face the west band, so no vector crosses a channel and the ring
-passes from stop to stop through the west band. A 2x2 arrangement was
-smaller but fed two engines through a 12 um channel, so it is not used.
+of 10.26 um between them (38 rows, so that each partition stays on the row
+grid). Every partition's ring, scan and vector pins face the west band, so
+no vector crosses a channel and the ring passes from stop to stop through
+the west band. A 2x2 arrangement was smaller but fed two engines through a
+12 um channel, so it is not used.
 
 The west band holds the descriptor pins and input registers at the west
 edge, the four record SRAMs, and the dispatch register beside the
@@ -504,18 +658,31 @@ plus the pipeline between the columns. The vector bus runs north to south
 along the partitions' west edges. The east band holds the verdict merge and
 the verdict output registers beside the east edge.
 
-The sizes of the top are derived below from the partition estimate of
-section 7.1 and are replaced after the first synthesis.
+The sizes of the top at D = 16 are derived below from the partition die of
+section 7.1, in the same way as the outline at D = 14 in
+runs/cell_count.rst.
 
 =================================================  ===========================
 Size                                               um
 =================================================  ===========================
-partition column, 4 x 85.8 + 3 x 10                373.2
-record SRAM block height, 2 x 166.6                333.2
-first estimate of the top, W x H                   290 x 390
-west and east bands together, 290 - 171.6          118.4
-south pin band and north margin, 390 - 373.2       16.8
+partition column, 4 x 88.56 + 3 x 10.26            385.02
+margin above and below the column                  2 x 4.46
+core height, 1,459 rows                            393.93
+die height, one row below the core                 394.20
+descriptor registers                               10.8
+two record SRAM columns, 2 x 20.33                 40.66
+record pipeline between the columns                27.0
+dispatch registers                                 20.4
+partitions                                         176.418
+verdict band                                       14.04
+sum of the widths                                  289.32
+core and die width, 5,357 sites                    289.278
 =================================================  ===========================
+
+The top is therefore 289.3 by 394.2 um, against the plan's first estimate
+of 290 by 390 um. The record SRAM block fits beside the partition column
+with 60 um to spare. The top has been placed only at D = 14 (run fc-04),
+on a core of 278.64 by 372.33 um.
 
 The top's pins are placed by side as listed below.
 
@@ -555,8 +722,8 @@ on M6. The top has M1 and M2 rails under its own cells and M8 and M9 straps,
 which are joined to the partitions' M6 pins and to the top's rails by via
 stacks. The strap widths and pitches on M8 and M9 are sized from the top's
 IR run. The top is fed at points on M9 that stand for the chip's bumps, 50
-um apart on each rail, not at every strap end. On a 290 by 390 um top that
-is about 6 by 8 points for each rail.
+um apart on each rail, not at every strap end. On the 289.3 by 394.2 um top
+that is about 6 by 8 points for each rail.
 
 8.2 IR budget
 -------------
@@ -580,10 +747,12 @@ The statement of work assumes 1.5 mW for each 256x34 SRAM and 3 mW for each
 and 0.129 mW of leakage, 2.82 mW at 1 GHz, and the power check adds any
 further figure to it. The grids are therefore sized for 2.82 mW, which
 covers the 1.5 mW assumption, and the top's limits add 0.2 mW to each
-2048x39 SRAM to reach 3 mW (DR-11). A partition then draws about 50 mW (79
-mA at 0.63 V), of which 39.5 mW is SRAM power. These figures rest on the
-SRAMs' typical-only abstract model and are estimates. Power and IR are
-taken at SS on the activity of the sustained workload.
+2048x39 SRAM to reach 3 mW (DR-11). At D = 16 the SRAMs of a partition draw
+16 x 2.82 = 45.1 mW. With the plan's 10.5 mW for the logic, made for
+22,000 cells at D = 14, a partition draws about 56 mW (88 mA at 0.63 V).
+These figures rest on the SRAMs' typical-only abstract model and on the
+plan, and are estimates. No power or IR run exists at either level. Power
+and IR are to be taken at SS on the activity of the sustained workload.
 
 9. Timing
 =========
@@ -600,21 +769,31 @@ The stage path, from one node SRAM's clock to the next SRAM's address pins,
 is budgeted at SS as listed below. The SRAMs have a typical view only, so
 their figures carry a 10% derate and the budget is an estimate. The wire
 runs most of a macro's height, because the data pins lie 0 to 17 um up the
-pin edge and the address pins 36 to 40 um (DR-12).
+pin edge and the address pins 36 to 40 um (DR-12). The last column gives
+the worst stage path of run te-04, level 12 to 13, placed at D = 14 from
+the RTL of commit d2b6b9a with ideal clocks and estimated parasitics.
 
-===================================================  ========
-Item                                                 ps
-===================================================  ========
-SRAM clock to data, 218 ps derated                   240
-eight parallel 16-bit compares on the threshold      200
-8:1 select and address bit                           70
-wire and one buffer to the next SRAM, 40 to 80 um    60
-setup of the next SRAM, 50 ps derated                55
-uncertainty and skew between neighbouring SRAMs      45
-total, against 1,000                                 670
-===================================================  ========
+===================================================  ========  ========
+Item                                                 Budget    te-04
+===================================================  ========  ========
+SRAM clock to data, 218 ps derated                   240       239.8
+eight parallel 16-bit compares on the threshold      200       430.9
+8:1 select and address bit                           70        123.1
+wire and one buffer to the next SRAM, 40 to 80 um    60        65.0
+setup of the next SRAM, 50 ps derated                55        55.0
+uncertainty and skew between neighbouring SRAMs      45        30.0
+total in ps, against 1,000                           670       943.8
+===================================================  ========  ========
 
-The stage timing is judged at placement in the first run, at SS.
+The path met with 56.2 ps to spare, but compare and select took 554 ps
+where 270 were budgeted, because synthesis had mapped each compare to an
+11-cell ripple chain. The compare has since been rewritten as a log-depth
+tree (section 3.3, commit 51b56be), which has been checked in simulation
+but not yet synthesized or placed, so its delay is not measured. The te-04
+figure holds uncertainty only, because the clock tree was not built, so the
+56.2 ps are the margin left for the skew between neighbouring SRAMs. The
+stage path at D = 16 was placed in run te-06, still with the ripple
+compare, and met with 55.8 ps to spare (level 5 to 6).
 
 9.2 Port budgets of the top
 ---------------------------
@@ -644,23 +823,42 @@ of the clock period each way, and in ``shift`` every port has 40% of the 10
 ns period (4 ns). The constraints drive every input from a BUFx4_ASAP7_75t_R
 and load every output with 5 fF.
 
+At placement of the top at D = 14 (run fc-04), the descriptor inputs met
+their budget with 257.9 ps to spare, ``desc_ready`` with 58.8 ps and
+``verdict_valid`` with 345.1 ps. Paths into and out of the partitions were
+not judged there, because the partition abstract carried about 1 ns of
+unbuffered clock insertion.
+
 9.3 Port budgets of the partition
 ---------------------------------
 
-The partition's budgets are derived from the top's budgets and the top's
-placement in the partition constraints. The table below is filled from
-them.
+The partition's budgets are derived from the top's cycle of 1,000 ps. Every
+partition port is registered at its pin, so the top's share is the path
+between the partition pin and the top's own register, estimated at SS with
+derates. The delay given to the partition covers that share with margin,
+and the partition keeps the period less the delay and the 30 ps of setup
+uncertainty, against about 100 ps that a pin register needs. The budgets
+in ``func`` are listed below, in ps.
 
-===============================  ==========================================
-Ports                            Budget
-===============================  ==========================================
-vector input                     derived in the partition constraints
-                                 (placeholder)
-result output                    derived in the partition constraints
-                                 (placeholder)
-ring                             derived in the partition constraints
-                                 (placeholder)
-===============================  ==========================================
+==============================  ================================  =====  ======  ======
+Ports                           Top path                          Top    Delay   Inside
+==============================  ================================  =====  ======  ======
+vector input                    dispatch clock to Q, 400 um bus   300    600     370
+``vector_ready``                wire, dispatch select, setup      270    600     370
+result output                   200 um wire, queue insert, setup  300    600     370
+``rst_n``, core scan and test   as the vector bus                 300    600     370
+ring, ``ring_rst_n``, chain 2   route between two stops           2,000  6,000   3,970
+==============================  ================================  =====  ======  ======
+
+A ring byte, and a bit of scan chain 2, go from one engine straight into
+the next. The output delay of 6,000 ps at the sender leaves the byte at the
+pin 4,000 ps after the edge, and the input delay of 6,000 ps at the
+receiver lets it arrive as late as 6,000 ps, so the route between the two
+partitions has 2,000 ps. In ``shift`` every port has 6,000 ps of the
+10,000 ps period each way, because chain 2 runs from engine to engine like
+the ring. The sign-off configuration of the partition holds the same
+budgets (0.6 ns and 6.0 ns) with a BUFx4_ASAP7_75t_R driver and a 5 fF
+load.
 
 9.4 Threshold voltage mix
 -------------------------
@@ -696,3 +894,28 @@ writes use only issue cycles in which no vector waits, so a vector that
 meets no error is never held back by another vector's error (DR-2). A full
 replay store withholds ``vector_ready``. Verdicts in the final revision can
 therefore leave out of trigger order.
+
+11. State of the figures
+========================
+
+The figures of this specification come from the runs listed below. Runs at
+D = 14 were made before D was set to 16.
+
+==================================  =====  ==================================
+Figure                              D      Source
+==================================  =====  ==================================
+cell and flop counts                12 to  first synthesis, RTL of commit
+                                    16     d2b6b9a (runs/cell_count.rst)
+partition placement, stage path     14     run te-04
+partition placement, stage path     16     run te-06, ripple compare
+top placement, top port slacks      14     run fc-04
+scan chains, partition shift        14     runs/scan.rst
+outline of the top at D = 16        16     derived in section 7.4
+==================================  =====  ==================================
+
+Not yet measured are the top's floorplan and placement at D = 16, any
+global or detailed route, clock trees and hold repair, the timing of the tree
+compare, the top's timing through the partitions, the top's shift
+simulation, and every power and IR figure. The figures that rest on the
+SRAMs' typical-only abstract (SRAM timing, SRAM power, the stage budget)
+stay estimates after they are measured.
