@@ -34,7 +34,7 @@ SCAN_STITCHED ?= 1
 # Database that the timing summary reads, 3_place or 4_cts
 TIMING_STAGE ?= 3_place
 
-.PHONY: all ci ci-flow clean-flow FORCE
+.PHONY: all ci ci-model ci-signoff ci-early ci-flow clean-flow FORCE
 all: flow_classifier-place
 
 # ----------------------------------------------------------------------
@@ -140,7 +140,29 @@ tree_engine-abstract: $(BUILD)/tree_engine/stamp/abstract.done
 # Continuous integration
 # ----------------------------------------------------------------------
 
-ci: ci-flow
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+
+ci: ci-model ci-signoff ci-flow ci-early
+
+# Model tests
+ci-model:
+	python3 -m pytest -q tests
+
+# Lock, design, bench and mutants at the top, lock and design at the
+# partition, each in its own folder since a run empties its folder
+ci-signoff:
+	signoff run signoff/flow_classifier.toml --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/ci_flow_classifier
+	signoff run signoff/tree_engine.toml --only lock,design \
+	  --out $(SIGNOFF_OUT)/ci_tree_engine
+
+# Constraints and taps before routing: the placed partition, and the top's
+# netlist, whose partitions have no views yet in CI
+ci-early: ci-flow flow_classifier-synth
+	signoff run signoff/tree_engine.toml --early $(BUILD)/tree_engine/place.odb \
+	  --out $(SIGNOFF_OUT)/ci_early_tree_engine
+	signoff run signoff/flow_classifier.toml --early $(BUILD)/flow_classifier/synth.v \
+	  --out $(SIGNOFF_OUT)/ci_early_flow_classifier
 
 # The partition through global placement, then the constraint and supply
 # checks on its placed database

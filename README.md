@@ -48,7 +48,7 @@ folder outside the checkout.
 The project needs the installed `signoff` command (the sign-off checks),
 OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 Yosys with `read_slang`, Verilator 5, Icarus Verilog and Python 3. CI
-installs pytest and docutils from Debian's packages.
+installs pytest from PyPI.
 
 ## Contents
 
