@@ -255,6 +255,49 @@ package bench_model_pkg;
     return r;
   endfunction
 
+  function automatic record_t next_record(record_t r, logic [111:0] d, read_outcome_t outcome,
+                                          output bit trigger);
+    record_t     n;
+    logic [15:0] length;
+    logic [15:0] gap;
+    length  = d[67:52];
+    n       = r;
+    trigger = 0;
+    if (outcome == READ_UNCORRECTABLE && !d[11]) begin
+      n        = '0;
+      n.valid  = 1;
+      n.failed = 1;
+    end else if (d[11] || !r.valid || outcome == READ_UNCORRECTABLE) begin
+      n = open_record(d);
+    end else if (r.failed) begin
+      n = r;
+    end else if (r.count >= 4) begin
+      n.count = (r.count == 7) ? 3'd7 : r.count + 3'd1;
+    end else begin
+      gap          = d[83:68] - r.last_time;
+      n.count      = r.count + 3'd1;
+      n.min_length = (length < r.min_length) ? length : r.min_length;
+      n.max_length = (length > r.max_length) ? length : r.max_length;
+      n.sum_length = r.sum_length + 18'(length);
+      n.min_gap    = (gap < r.min_gap) ? gap : r.min_gap;
+      n.max_gap    = (gap > r.max_gap) ? gap : r.max_gap;
+      n.last_time  = d[83:68];
+      trigger      = (n.count == 4);
+    end
+    return n;
+  endfunction
+
+  function automatic logic [127:0] trigger_values(record_t n, logic [111:0] d);
+    return {n.max_gap, n.min_gap, 16'(n.sum_length >> 2), n.max_length, n.min_length,
+            d[51:36], d[35:20], 8'h00, d[19:12]};
+  endfunction
+
+  // Feature vector that d would give as a trigger after a clean read
+  function automatic logic [127:0] predicted_values(logic [111:0] d);
+    bit unused_trigger;
+    return trigger_values(next_record(records[int'(d[10:0])], d, READ_OK, unused_trigger), d);
+  endfunction
+
   // Applies one transferred descriptor. Returns 1 for a trigger, with the
   // expected verdict and, while a broadcast write is pending, the verdict
   // with that write landed.
@@ -265,9 +308,6 @@ package bench_model_pkg;
     record_t       r;
     record_t       n;
     read_outcome_t outcome;
-    logic [15:0]   length;
-    logic [15:0]   timestamp;
-    logic [15:0]   gap;
     logic [127:0]  values;
     logic [9:0]    result;
     logic [9:0]    result_alternate;
@@ -277,9 +317,7 @@ package bench_model_pkg;
     bit            unused_format;
     int            engine;
 
-    slot      = int'(d[10:0]);
-    length    = d[67:52];
-    timestamp = d[83:68];
+    slot = int'(d[10:0]);
     descriptors++;
 
     // Read, or take the pipeline's result
@@ -297,29 +335,7 @@ package bench_model_pkg;
     if (outcome == READ_UNCORRECTABLE) rec_uncorrectable = saturate16(rec_uncorrectable + 1);
 
     // Update
-    n = r;
-    apply_descriptor = 0;
-    if (outcome == READ_UNCORRECTABLE && !d[11]) begin
-      n        = '0;
-      n.valid  = 1;
-      n.failed = 1;
-    end else if (d[11] || !r.valid || outcome == READ_UNCORRECTABLE) begin
-      n = open_record(d);
-    end else if (r.failed) begin
-      n = r;
-    end else if (r.count >= 4) begin
-      n.count = (r.count == 7) ? 3'd7 : r.count + 3'd1;
-    end else begin
-      gap          = timestamp - r.last_time;
-      n.count      = r.count + 3'd1;
-      n.min_length = (length < r.min_length) ? length : r.min_length;
-      n.max_length = (length > r.max_length) ? length : r.max_length;
-      n.sum_length = r.sum_length + 18'(length);
-      n.min_gap    = (gap < r.min_gap) ? gap : r.min_gap;
-      n.max_gap    = (gap > r.max_gap) ? gap : r.max_gap;
-      n.last_time  = timestamp;
-      apply_descriptor = (n.count == 4);
-    end
+    n = next_record(r, d, outcome, apply_descriptor);
 
     // Write back, taking any armed injection mask
     records[slot]   = n;
@@ -334,8 +350,7 @@ package bench_model_pkg;
     if (!apply_descriptor) return 0;
 
     // Features and engine
-    values = {n.max_gap, n.min_gap, 16'(n.sum_length >> 2), n.max_length, n.min_length,
-              d[51:36], d[35:20], 8'h00, d[19:12]};
+    values  = trigger_values(n, d);
     engine  = pointer;
     pointer = (pointer + 1) % ENGINES;
     triggers++;

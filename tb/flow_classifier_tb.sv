@@ -484,861 +484,971 @@ module flow_classifier_tb;
     end
   end
 
-  task automatic ring_expect_frame(logic [79:0] frame, int final_status, bit check_data,
-                                   logic [39:0] read_data, string what);
-    int ticket;
-    ring_requests.push_back('{frame, final_status, check_data, read_data, what});
-    requests_issued++;
-    ticket = requests_issued;
-    wait (requests_done >= ticket);
-  endtask
-
-  task automatic ring_expect(int hop, bit broadcast, int opcode, int address, logic [39:0] data,
-                             int final_status, bit check_data, logic [39:0] read_data, string what);
-    ring_expect_frame(make_frame(hop, broadcast, opcode, address, data), final_status,
-                      check_data, read_data, what);
-  endtask
-
-  task automatic read_register(int stop, int address, logic [39:0] value, string what);
-    ring_expect(stop, 0, REG_READ, address, 40'h5A5A5A5A5A, ST_DONE, 1, value, what);
-  endtask
-
-  task automatic write_register(int stop, int address, logic [39:0] value, string what);
-    ring_expect(stop, 0, REG_WRITE, address, value, ST_DONE, 0, '0, what);
-    if (stop == 0 && address >= A_REC_FLIP && address < A_REC_FLIP + 4) begin
-      bench_model_pkg::record_flip[address - A_REC_FLIP] = value[38:0];
-    end
-    if (stop > 0 && address == A_NODE_FLIP) bench_model_pkg::node_flip[stop - 1] = value[33:0];
-  endtask
-
-  task automatic write_node(int level, int address, logic [26:0] fields);
-    ring_expect(0, 1, NODE_WRITE, level << 8 | address, {13'd0, fields}, ST_DONE, 0, '0,
-                $sformatf("node write %0d/%0d", level, address));
-    for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, level, address, fields);
-  endtask
-
   // ----------------------------------------------------------------------
-  // Expected registers
+  // Bench state shared by the steps
   // ----------------------------------------------------------------------
 
-  function automatic logic [39:0] top_id();
-    return {8'h00, 16'hCF70, 8'h01, 8'(TREE_DEPTH)};
-  endfunction
-
-  function automatic logic [39:0] engine_id();
-    return {8'h00, 16'hCF7E, 8'h01, 8'(TREE_DEPTH)};
-  endfunction
-
-  task automatic check_counters(string when);
-    read_register(0, A_DESCRIPTORS, 40'(descriptors & 64'hFFFFFFFF), {when, " DESCRIPTORS"});
-    read_register(0, A_TRIGGERS,    40'(triggers & 64'hFFFFFFFF),    {when, " TRIGGERS"});
-    read_register(0, A_VERDICTS,    40'(bench_model_pkg::verdicts & 64'hFFFFFFFF), {when, " VERDICTS"});
-    read_register(0, A_CORRECTED,   40'(rec_corrected),              {when, " REC_CORRECTED"});
-    read_register(0, A_UNCORRECT,   40'(rec_uncorrectable),          {when, " REC_UNCORRECTABLE"});
-    for (int e = 0; e < ENGINES; e++) begin
-      read_register(e + 1, A_VECTORS, 40'(vectors[e] & 64'hFFFFFFFF), $sformatf("%s engine %0d VECTORS", when, e));
-      read_register(e + 1, A_PARITY,  40'(parity_errors[e]),          $sformatf("%s engine %0d PARITY_ERRORS", when, e));
-      read_register(e + 1, A_FORMAT,  40'(format_errors[e]),          $sformatf("%s engine %0d FORMAT_ERRORS", when, e));
-    end
-  endtask
-
-  task automatic check_flip_registers(string when);
-    for (int n = 0; n < 4; n++) begin
-      read_register(0, A_REC_FLIP + n, {1'b0, record_flip[n]}, $sformatf("%s REC_FLIP%0d", when, n));
-    end
-    for (int e = 0; e < ENGINES; e++) begin
-      read_register(e + 1, A_NODE_FLIP, {6'b0, node_flip[e]}, $sformatf("%s engine %0d NODE_FLIP", when, e));
-    end
-  endtask
-
-  // ----------------------------------------------------------------------
-  // Traffic
-  // ----------------------------------------------------------------------
-
-  int traffic_time = 0;
-  int next_tag     = 1;
-
-  function automatic int pick_protocol();
-    int choices [6] = '{6, 6, 17, 17, 1, 47};
-    return choices[$urandom_range(0, 5)];
-  endfunction
-
-  function automatic logic [111:0] packet(int slot, bit start, int protocol, int src_port,
-                                          int dst_port, int tag);
-    int length;
-    traffic_time = (traffic_time + $urandom_range(1, 300)) & 16'hFFFF;
-    length = ($urandom_range(0, 1) == 1) ? $urandom_range(40, 200) : $urandom_range(200, 1518);
-    return make_descriptor(slot, start, protocol, src_port, dst_port, length, traffic_time, tag);
-  endfunction
-
-  task automatic push(logic [111:0] data, int gap);
-    desc_queue.push_back('{data, gap});
-  endtask
-
-  // Pushes packets of one flow, all with the same header fields
-  task automatic push_packets(int slot, int first, int count, int gap);
-    int protocol;
-    int src_port;
-    int dst_port;
-    protocol = pick_protocol();
-    src_port = $urandom_range(1024, 65535);
-    dst_port = $urandom_range(0, 3) == 0 ? $urandom_range(1, 1023) : $urandom_range(1024, 65535);
-    for (int i = 0; i < count; i++) begin
-      push(packet(slot, first && i == 0, protocol, src_port, dst_port, next_tag), gap);
-      next_tag = (next_tag + 1) & 16'hFFFF;
-    end
-  endtask
-
-  task automatic wait_descriptors();
-    while (desc_queue.size() > 0) @(negedge clk);
-  endtask
-
-  task automatic wait_verdicts();
-    int guard;
-    wait_descriptors();
-    guard = 0;
-    while (expected.size() > 0 && guard < 4 * LATENCY_BOUND + 200) begin
-      @(negedge clk);
-      guard++;
-    end
-    if (expected.size() > 0) fail($sformatf("%0d verdicts missing", expected.size()));
-    repeat (2 * LATENCY_BOUND) @(negedge clk);
-  endtask
-
-  task automatic run_probe_flows(int count, int first_slot);
-    logic [111:0] probes [0:MAX_TRAFFIC - 1];
-    logic [111:0] d;
-    for (int i = 0; i < MAX_TRAFFIC; i++) probes[i] = '1;
-    $readmemh("tests/cases/probe_flows.hex", probes);
-    for (int i = 0; i < 4 * count && probes[i] !== '1; i++) begin
-      d         = probes[i];
-      d[10:0]   = 11'(first_slot + i / 4);
-      d[99:84]  = 16'(next_tag);
-      next_tag  = (next_tag + 1) & 16'hFFFF;
-      push(d, 2);
-    end
-    wait_verdicts();
-  endtask
-
-  // ----------------------------------------------------------------------
-  // Bring-up
-  // ----------------------------------------------------------------------
-
+  int          traffic_time  = 0;
+  int          next_tag      = 1;
+  bit          ring_stream   = 0;
   logic [47:0] ensemble [0:MAX_ENSEMBLE - 1];
   int          ensemble_size;
 
-  task automatic load_ensemble();
-    for (int i = 0; i < MAX_ENSEMBLE; i++) ensemble[i] = '1;
-    $readmemh("tests/cases/ensemble.hex", ensemble);
-    ensemble_size = 0;
-    while (ensemble_size < MAX_ENSEMBLE && ensemble[ensemble_size] !== '1) begin
-      write_node(int'(ensemble[ensemble_size][47:40]), int'(ensemble[ensemble_size][39:32]),
-                 ensemble[ensemble_size][26:0]);
-      ensemble_size++;
-    end
-    if (ensemble_size == 0) fail("tests/cases/ensemble.hex holds no node writes");
-  endtask
+  // The steps and tests are methods of a class because Verilator inlines
+  // every module task into its caller, and one process holding all tests
+  // then compiles for many minutes. Class methods stay separate functions.
+  class bench_steps;
 
-  task automatic bring_up();
-    bench_model_pkg::core_reset();
-    bench_model_pkg::ring_reset();
-    for (int e = 0; e < ENGINES; e++)
-      for (int l = 0; l < 16; l++)
-        for (int a = 0; a < 256; a++) node_set[e][l][a] = 0;
-    repeat (6) @(negedge ring_clk);
-    ring_reset_release();
-    core_reset_release();
-    wait_ring_ready();
-    load_ensemble();
-    wait_core_ready();
-    read_register(0, A_STATUS, 40'd1, "STATUS after the sweep");
-  endtask
+    task automatic ring_expect_frame(logic [79:0] frame, int final_status, bit check_data,
+                                     logic [39:0] read_data, string what);
+      int ticket;
+      ring_requests.push_back('{frame, final_status, check_data, read_data, what});
+      requests_issued++;
+      ticket = requests_issued;
+      wait (requests_done >= ticket);
+    endtask
 
-  // ----------------------------------------------------------------------
-  // Burst figures
-  // ----------------------------------------------------------------------
+    task automatic ring_expect(int hop, bit broadcast, int opcode, int address, logic [39:0] data,
+                               int final_status, bit check_data, logic [39:0] read_data, string what);
+      ring_expect_frame(make_frame(hop, broadcast, opcode, address, data), final_status,
+                        check_data, read_data, what);
+    endtask
 
-  function automatic int burst_rate();
-    if (burst_verdicts < 2) return 0;
-    return int'((longint'(burst_verdicts) * 1000) / (burst_last - burst_first + 2));
-  endfunction
+    task automatic read_register(int stop, int address, logic [39:0] value, string what);
+      ring_expect(stop, 0, REG_READ, address, 40'h5A5A5A5A5A, ST_DONE, 1, value, what);
+    endtask
 
-  task automatic open_flows(int flows, int first_slot, output int slots [$]);
-    slots.delete();
-    for (int i = 0; i < flows; i++) slots.push_back(first_slot + i);
-    for (int round = 0; round < 3; round++) begin
-      for (int i = 0; i < flows; i++) push_packets(slots[i], round == 0, 1, $urandom_range(2, 6));
-    end
-    wait_descriptors();
-  endtask
+    task automatic write_register(int stop, int address, logic [39:0] value, string what);
+      ring_expect(stop, 0, REG_WRITE, address, value, ST_DONE, 0, '0, what);
+      if (stop == 0 && address >= A_REC_FLIP && address < A_REC_FLIP + 4) begin
+        bench_model_pkg::record_flip[address - A_REC_FLIP] = value[38:0];
+      end
+      if (stop > 0 && address == A_NODE_FLIP) bench_model_pkg::node_flip[stop - 1] = value[33:0];
+    endtask
 
-  task automatic burst_flows(int slots [$]);
-    in_burst = 1;
-    foreach (slots[i]) push_packets(slots[i], 0, 1, 2);
-    wait_descriptors();
-    in_burst = 0;
-  endtask
+    task automatic write_node(int level, int address, logic [26:0] fields);
+      ring_expect(0, 1, NODE_WRITE, level << 8 | address, {13'd0, fields}, ST_DONE, 0, '0,
+                  $sformatf("node write %0d/%0d", level, address));
+      for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, level, address, fields);
+    endtask
 
-  task automatic check_burst(int triggers_sent, string what);
-    if (burst_verdicts != triggers_sent) fail($sformatf("%s: %0d burst verdicts for %0d triggers", what, burst_verdicts, triggers_sent));
-    if (burst_rate() < 500) fail($sformatf("%s: %0d verdicts per 1,000 cycles", what, burst_rate()));
-  endtask
+    // ----------------------------------------------------------------------
+    // Expected registers
+    // ----------------------------------------------------------------------
 
-  // ======================================================================
-  // Tests
-  // ======================================================================
+    function automatic logic [39:0] top_id();
+      return {8'h00, 16'hCF70, 8'h01, 8'(TREE_DEPTH)};
+    endfunction
 
-  // ----------------------------------------------------------------------
-  // workload
-  // ----------------------------------------------------------------------
+    function automatic logic [39:0] engine_id();
+      return {8'h00, 16'hCF7E, 8'h01, 8'(TREE_DEPTH)};
+    endfunction
 
-  task automatic test_workload();
-    logic [111:0] opening [0:MAX_TRAFFIC - 1];
-    logic [111:0] burst   [0:MAX_TRAFFIC - 1];
-    logic [31:0]  verdict_file [0:MAX_TRAFFIC - 1];
-    int           triggers_sent;
+    task automatic check_counters(string when);
+      read_register(0, A_DESCRIPTORS, 40'(descriptors & 64'hFFFFFFFF), {when, " DESCRIPTORS"});
+      read_register(0, A_TRIGGERS,    40'(triggers & 64'hFFFFFFFF),    {when, " TRIGGERS"});
+      read_register(0, A_VERDICTS,    40'(bench_model_pkg::verdicts & 64'hFFFFFFFF), {when, " VERDICTS"});
+      read_register(0, A_CORRECTED,   40'(rec_corrected),              {when, " REC_CORRECTED"});
+      read_register(0, A_UNCORRECT,   40'(rec_uncorrectable),          {when, " REC_UNCORRECTABLE"});
+      for (int e = 0; e < ENGINES; e++) begin
+        read_register(e + 1, A_VECTORS, 40'(vectors[e] & 64'hFFFFFFFF), $sformatf("%s engine %0d VECTORS", when, e));
+        read_register(e + 1, A_PARITY,  40'(parity_errors[e]),          $sformatf("%s engine %0d PARITY_ERRORS", when, e));
+        read_register(e + 1, A_FORMAT,  40'(format_errors[e]),          $sformatf("%s engine %0d FORMAT_ERRORS", when, e));
+      end
+    endtask
 
-    for (int i = 0; i < MAX_TRAFFIC; i++) begin
-      opening[i]      = '1;
-      burst[i]        = '1;
-      verdict_file[i] = '1;
-    end
-    $readmemh("tests/cases/workload_open.hex", opening);
-    $readmemh("tests/cases/workload_burst.hex", burst);
-    $readmemh("tests/cases/workload_verdicts.hex", verdict_file);
-    for (int i = 0; i < MAX_TRAFFIC && verdict_file[i] !== '1; i++) file_verdicts.push_back(verdict_file[i]);
-    check_files = 1;
+    task automatic check_engine_counters(int engine, string when);
+      read_register(engine + 1, A_VECTORS, 40'(vectors[engine] & 64'hFFFFFFFF), {when, " VECTORS"});
+      read_register(engine + 1, A_PARITY,  40'(parity_errors[engine]),          {when, " PARITY_ERRORS"});
+      read_register(engine + 1, A_FORMAT,  40'(format_errors[engine]),          {when, " FORMAT_ERRORS"});
+    endtask
 
-    bring_up();
+    task automatic check_flip_registers(string when);
+      for (int n = 0; n < 4; n++) begin
+        read_register(0, A_REC_FLIP + n, {1'b0, record_flip[n]}, $sformatf("%s REC_FLIP%0d", when, n));
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        read_register(e + 1, A_NODE_FLIP, {6'b0, node_flip[e]}, $sformatf("%s engine %0d NODE_FLIP", when, e));
+      end
+    endtask
 
-    // Opening packets
-    for (int i = 0; i < MAX_TRAFFIC && opening[i] !== '1; i++) push(opening[i], $urandom_range(2, 5));
-    wait_descriptors();
+    // ----------------------------------------------------------------------
+    // Traffic
+    // ----------------------------------------------------------------------
 
-    // Trigger burst, one every two cycles
-    triggers_sent = 0;
-    in_burst = 1;
-    for (int i = 0; i < MAX_TRAFFIC && burst[i] !== '1; i++) begin
-      push(burst[i], 2);
-      triggers_sent++;
-    end
-    wait_descriptors();
-    in_burst = 0;
-    wait_verdicts();
+    function automatic int pick_protocol();
+      int choices [6] = '{6, 6, 17, 17, 1, 47};
+      return choices[$urandom_range(0, 5)];
+    endfunction
 
-    if (triggers_sent < 64) fail($sformatf("workload burst holds only %0d triggers", triggers_sent));
-    if (file_verdicts.size() != 0) fail($sformatf("%0d verdicts of the generated file not delivered", file_verdicts.size()));
-    check_burst(triggers_sent, "workload");
-    check_counters("workload");
+    function automatic logic [111:0] packet(int slot, bit start, int protocol, int src_port,
+                                            int dst_port, int tag);
+      int length;
+      traffic_time = (traffic_time + $urandom_range(1, 300)) & 16'hFFFF;
+      length = ($urandom_range(0, 1) == 1) ? $urandom_range(40, 200) : $urandom_range(200, 1518);
+      return make_descriptor(slot, start, protocol, src_port, dst_port, length, traffic_time, tag);
+    endfunction
 
-    $display("FIGURE verdicts_per_1000_cycles %0d", burst_rate());
-    $display("FIGURE trigger_latency_cycles %0d", max_latency);
-    $display("FIGURE tree_depth %0d", TREE_DEPTH);
-  endtask
+    task automatic push(logic [111:0] data, int gap);
+      desc_queue.push_back('{data, gap});
+    endtask
 
-  // ----------------------------------------------------------------------
-  // same_slot
-  // ----------------------------------------------------------------------
+    // Pushes packets of one flow, all with the same header fields
+    task automatic push_packets(int slot, int first, int count, int gap);
+      int protocol;
+      int src_port;
+      int dst_port;
+      protocol = pick_protocol();
+      src_port = $urandom_range(1024, 65535);
+      dst_port = $urandom_range(0, 3) == 0 ? $urandom_range(1, 1023) : $urandom_range(1024, 65535);
+      for (int i = 0; i < count; i++) begin
+        push(packet(slot, first && i == 0, protocol, src_port, dst_port, next_tag), gap);
+        next_tag = (next_tag + 1) & 16'hFFFF;
+      end
+    endtask
 
-  task automatic test_same_slot();
-    bring_up();
+    task automatic wait_descriptors();
+      while (desc_queue.size() > 0) @(negedge clk);
+    endtask
 
-    // Four packets two cycles apart
-    push_packets(100, 1, 4, 2);
-    wait_verdicts();
+    task automatic wait_verdicts();
+      int guard;
+      wait_descriptors();
+      guard = 0;
+      while (expected.size() > 0 && guard < 4 * LATENCY_BOUND + 200) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (expected.size() > 0) fail($sformatf("%0d verdicts missing", expected.size()));
+      repeat (2 * LATENCY_BOUND) @(negedge clk);
+    endtask
 
-    // Two slots interleaved, four cycles apart in each
-    push_packets(101, 1, 1, 20);
-    push_packets(102, 1, 1, 2);
-    for (int i = 0; i < 3; i++) begin
-      push_packets(101, 0, 1, 2);
-      push_packets(102, 0, 1, 2);
-    end
-    wait_verdicts();
+    // Feature check trees
+    // Tree t gives weight 1 to class 0 when feature t equals its value, and
+    // weight 7 to class 1 + t % 7 otherwise, so one wrong feature drops the
+    // margin from 8 to 0. Tree 4 descends a chain of always-true nodes
+    // first, so that its compare on equal values runs at level 5.
+    task automatic load_feature_check(logic [127:0] values);
+      logic [15:0] value;
+      logic [26:0] same;
+      logic [26:0] differs;
+      logic [26:0] always_high;
+      int          level;
+      int          root;
+      same        = 27'h400_0001;
+      always_high = {1'b0, 3'd0, 16'd0, 7'd120};
+      for (int t = 0; t < 8; t++) begin
+        value   = values[16 * t +: 16];
+        differs = {1'b1, 2'b00, 24'(7) << (3 * (1 + t % 7))};
+        level   = 0;
+        root    = t;
+        if (t == 4) begin
+          write_node(0, t, always_high);
+          for (level = 1; level < 5; level++) write_node(level, 241, always_high);
+          root = 241;
+        end
+        write_node(level, root, {1'b0, 3'(t), value, 7'(100 + t)});
+        write_node(level + 1, 2 * (100 + t), differs);
+        if (value == 16'hFFFF) begin
+          write_node(level + 1, 2 * (100 + t) + 1, same);
+        end else begin
+          write_node(level + 1, 2 * (100 + t) + 1, {1'b0, 3'(t), value + 16'd1, 7'(110 + t)});
+          write_node(level + 2, 2 * (110 + t), same);
+          write_node(level + 2, 2 * (110 + t) + 1, differs);
+        end
+      end
+    endtask
 
-    // Three slots interleaved, six cycles apart
-    for (int i = 0; i < 4; i++) begin
-      push_packets(103, i == 0, 1, 2);
-      push_packets(104, i == 0, 1, 2);
-      push_packets(105, i == 0, 1, 2);
-    end
-    wait_verdicts();
+    // Sends d as the trigger of engine 0, behind the feature check trees
+    // for its expected vector
+    task automatic checked_trigger(logic [111:0] d, int spare_slot);
+      wait_descriptors();
+      while (bench_model_pkg::pointer != 0) begin
+        push_packets(spare_slot, 1, 4, 2);
+        spare_slot++;
+        wait_descriptors();
+      end
+      load_feature_check(predicted_values(d));
+      push(d, 2);
+      wait_verdicts();
+    endtask
 
-    // Eight and more cycles apart
-    for (int i = 0; i < 4; i++) push_packets(106, i == 0, 1, 8 + 4 * i);
-    wait_verdicts();
+    task automatic run_probe_flows(int count, int first_slot);
+      logic [111:0] probes [0:MAX_TRAFFIC - 1];
+      logic [111:0] d;
+      for (int i = 0; i < MAX_TRAFFIC; i++) probes[i] = '1;
+      $readmemh("tests/cases/probe_flows.hex", probes);
+      for (int i = 0; i < 4 * count && probes[i] !== '1; i++) begin
+        d         = probes[i];
+        d[10:0]   = 11'(first_slot + i / 4);
+        d[99:84]  = 16'(next_tag);
+        next_tag  = (next_tag + 1) & 16'hFFFF;
+        push(d, 2);
+      end
+      wait_verdicts();
+    endtask
 
-    // Start bits reopen a slot
-    push_packets(107, 1, 2, 2);
-    push_packets(107, 1, 1, 4);
-    push_packets(107, 0, 2, 2);
-    push_packets(107, 1, 4, 6);
-    wait_verdicts();
+    // ----------------------------------------------------------------------
+    // Bring-up
+    // ----------------------------------------------------------------------
 
-    // Saturation: no second verdict, then a restart
-    push_packets(108, 1, 9, 2);
-    push_packets(109, 1, 9, 6);
-    wait_verdicts();
-    push_packets(108, 1, 4, 2);
-    wait_verdicts();
+    task automatic load_ensemble();
+      for (int i = 0; i < MAX_ENSEMBLE; i++) ensemble[i] = '1;
+      $readmemh("tests/cases/ensemble.hex", ensemble);
+      ensemble_size = 0;
+      while (ensemble_size < MAX_ENSEMBLE && ensemble[ensemble_size] !== '1) begin
+        write_node(int'(ensemble[ensemble_size][47:40]), int'(ensemble[ensemble_size][39:32]),
+                   ensemble[ensemble_size][26:0]);
+        ensemble_size++;
+      end
+      if (ensemble_size == 0) fail("tests/cases/ensemble.hex holds no node writes");
+    endtask
 
-    // Same slot mixed with others at random spacing
-    for (int i = 0; i < 200; i++) begin
-      push_packets($urandom_range(110, 113), $urandom_range(0, 15) == 0, 1, 2 * $urandom_range(1, 4));
-    end
-    wait_verdicts();
+    task automatic bring_up();
+      bench_model_pkg::core_reset();
+      bench_model_pkg::ring_reset();
+      for (int e = 0; e < ENGINES; e++)
+        for (int l = 0; l < 16; l++)
+          for (int a = 0; a < 256; a++) node_set[e][l][a] = 0;
+      repeat (6) @(negedge ring_clk);
+      ring_reset_release();
+      core_reset_release();
+      wait_ring_ready();
+      load_ensemble();
+      wait_core_ready();
+      read_register(0, A_STATUS, 40'd1, "STATUS after the sweep");
+    endtask
 
-    for (int k = 0; k < 4; k++) begin
-      if (spacing_seen[k] == 0) fail($sformatf("no same-slot pair at spacing class %0d (2, 4, 6, 8 and more)", k));
-    end
-    check_counters("same_slot");
-  endtask
+    // ----------------------------------------------------------------------
+    // Burst figures
+    // ----------------------------------------------------------------------
 
-  // ----------------------------------------------------------------------
-  // ring_burst
-  // ----------------------------------------------------------------------
+    function automatic int burst_rate();
+      if (burst_verdicts < 2) return 0;
+      return int'((longint'(burst_verdicts) * 1000) / (burst_last - burst_first + 2));
+    endfunction
 
-  task automatic test_ring_burst();
-    int          slots [$];
-    int          busy_in_burst;
-    logic [79:0] frame;
-    logic [79:0] answer;
-    bit          received;
-    bit          burst_over;
-    int          tries;
-    logic [26:0] new_leaf;
-    logic [26:0] link;
+    task automatic open_flows(int flows, int first_slot, output int slots [$]);
+      slots.delete();
+      for (int i = 0; i < flows; i++) slots.push_back(first_slot + i);
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < flows; i++) push_packets(slots[i], round == 0, 1, $urandom_range(2, 6));
+      end
+      wait_descriptors();
+    endtask
 
-    bring_up();
-    open_flows(240, 300, slots);
+    task automatic burst_flows(int slots [$]);
+      in_burst = 1;
+      foreach (slots[i]) push_packets(slots[i], 0, 1, 2);
+      wait_descriptors();
+      in_burst = 0;
+    endtask
 
-    // Rewrite the root of tree 3 while the burst runs
-    new_leaf = {1'b1, 2'b00, 3'd6, 3'd0, 3'd7, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0};
-    busy_in_burst = 0;
-    burst_over    = 0;
-    fork
-      burst_flows(slots);
-      begin
-        repeat (60) @(negedge clk);
-        alternate_active  = 1;
-        alternate_level   = 0;
-        alternate_address = 3;
-        alternate_fields  = new_leaf;
-        frame = make_frame(0, 1, NODE_WRITE, 3, {13'd0, new_leaf});
+    task automatic check_burst(int triggers_sent, string what);
+      if (burst_verdicts != triggers_sent) fail($sformatf("%s: %0d burst verdicts for %0d triggers", what, burst_verdicts, triggers_sent));
+      if (burst_rate() < 500) fail($sformatf("%s: %0d verdicts per 1,000 cycles", what, burst_rate()));
+    endtask
+
+    // ======================================================================
+    // Tests
+    // ======================================================================
+
+    // ----------------------------------------------------------------------
+    // workload
+    // ----------------------------------------------------------------------
+
+    task automatic test_workload();
+      logic [111:0] opening [0:MAX_TRAFFIC - 1];
+      logic [111:0] burst   [0:MAX_TRAFFIC - 1];
+      logic [31:0]  verdict_file [0:MAX_TRAFFIC - 1];
+      int           triggers_sent;
+
+      for (int i = 0; i < MAX_TRAFFIC; i++) begin
+        opening[i]      = '1;
+        burst[i]        = '1;
+        verdict_file[i] = '1;
+      end
+      $readmemh("tests/cases/workload_open.hex", opening);
+      $readmemh("tests/cases/workload_burst.hex", burst);
+      $readmemh("tests/cases/workload_verdicts.hex", verdict_file);
+      for (int i = 0; i < MAX_TRAFFIC && verdict_file[i] !== '1; i++) file_verdicts.push_back(verdict_file[i]);
+      check_files = 1;
+
+      bring_up();
+
+      // Opening packets
+      for (int i = 0; i < MAX_TRAFFIC && opening[i] !== '1; i++) push(opening[i], $urandom_range(2, 5));
+      wait_descriptors();
+
+      // Trigger burst, one every two cycles
+      triggers_sent = 0;
+      in_burst = 1;
+      for (int i = 0; i < MAX_TRAFFIC && burst[i] !== '1; i++) begin
+        push(burst[i], 2);
+        triggers_sent++;
+      end
+      wait_descriptors();
+      in_burst = 0;
+      wait_verdicts();
+
+      if (triggers_sent < 64) fail($sformatf("workload burst holds only %0d triggers", triggers_sent));
+      if (file_verdicts.size() != 0) fail($sformatf("%0d verdicts of the generated file not delivered", file_verdicts.size()));
+      check_burst(triggers_sent, "workload");
+      check_counters("workload");
+
+      $display("FIGURE verdicts_per_1000_cycles %0d", burst_rate());
+      $display("FIGURE trigger_latency_cycles %0d", max_latency);
+      $display("FIGURE tree_depth %0d", TREE_DEPTH);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // same_slot
+    // ----------------------------------------------------------------------
+
+    task automatic test_same_slot();
+      bring_up();
+
+      // Four packets two cycles apart
+      push_packets(100, 1, 4, 2);
+      wait_verdicts();
+
+      // Two slots interleaved, four cycles apart in each
+      push_packets(101, 1, 1, 20);
+      push_packets(102, 1, 1, 2);
+      for (int i = 0; i < 3; i++) begin
+        push_packets(101, 0, 1, 2);
+        push_packets(102, 0, 1, 2);
+      end
+      wait_verdicts();
+
+      // Three slots interleaved, six cycles apart
+      for (int i = 0; i < 4; i++) begin
+        push_packets(103, i == 0, 1, 2);
+        push_packets(104, i == 0, 1, 2);
+        push_packets(105, i == 0, 1, 2);
+      end
+      wait_verdicts();
+
+      // Eight and more cycles apart
+      for (int i = 0; i < 4; i++) push_packets(106, i == 0, 1, 8 + 4 * i);
+      wait_verdicts();
+
+      // Start bits reopen a slot
+      push_packets(107, 1, 2, 2);
+      push_packets(107, 1, 1, 4);
+      push_packets(107, 0, 2, 2);
+      push_packets(107, 1, 4, 6);
+      wait_verdicts();
+
+      // Saturation: no second verdict, then a restart
+      push_packets(108, 1, 9, 2);
+      push_packets(109, 1, 9, 6);
+      wait_verdicts();
+      push_packets(108, 1, 4, 2);
+      wait_verdicts();
+
+      // Same slot mixed with others at random spacing
+      for (int i = 0; i < 200; i++) begin
+        push_packets($urandom_range(110, 113), $urandom_range(0, 15) == 0, 1, 2 * $urandom_range(1, 4));
+      end
+      wait_verdicts();
+
+      for (int k = 0; k < 4; k++) begin
+        if (spacing_seen[k] == 0) fail($sformatf("no same-slot pair at spacing class %0d (2, 4, 6, 8 and more)", k));
+      end
+      check_counters("same_slot");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // ring_burst
+    // ----------------------------------------------------------------------
+
+    task automatic test_ring_burst();
+      int          slots [$];
+      int          busy_in_burst;
+      logic [79:0] frame;
+      logic [79:0] answer;
+      bit          received;
+      bit          burst_over;
+      int          tries;
+      logic [26:0] new_leaf;
+      logic [26:0] link;
+
+      bring_up();
+      open_flows(240, 300, slots);
+
+      // Rewrite the root of tree 3 while the burst runs
+      new_leaf = {1'b1, 2'b00, 3'd6, 3'd0, 3'd7, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0};
+      busy_in_burst = 0;
+      burst_over    = 0;
+      fork
+        burst_flows(slots);
+        begin
+          repeat (60) @(negedge clk);
+          alternate_active  = 1;
+          alternate_level   = 0;
+          alternate_address = 3;
+          alternate_fields  = new_leaf;
+          frame = make_frame(0, 1, NODE_WRITE, 3, {13'd0, new_leaf});
+          @(negedge ring_clk);
+          ring_send(frame);
+          tries = 0;
+          do begin
+            ring_send(frame);
+            ring_receive(answer, received);
+            if (!received) break;
+            if (in_burst) begin
+              if (frame_status(answer) != ST_BUSY) fail($sformatf("node write answered %0d during the burst", frame_status(answer)));
+              else busy_in_burst++;
+            end
+            tries++;
+          end while (frame_status(answer) == ST_BUSY && tries < 400);
+          ring_receive(answer, received);
+          if (received && frame_status(answer) != ST_DONE && frame_status(answer) != ST_BUSY) begin
+            fail($sformatf("node write after the burst answered %0d", frame_status(answer)));
+          end
+          while (received && frame_status(answer) == ST_BUSY && tries < 400) begin
+            ring_send(frame);
+            ring_receive(answer, received);
+            tries++;
+          end
+          if (frame_status(answer) != ST_DONE) fail("node write issued during the burst never answered DONE");
+          ring_tag = ~ring_tag;
+          for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, 0, 3, new_leaf);
+          alternate_active = 0;
+        end
+      join
+      wait_verdicts();
+      if (busy_in_burst < 2) fail($sformatf("only %0d BUSY answers during the burst", busy_in_burst));
+      check_burst(slots.size(), "ring_burst");
+
+      // New subtree under tree 5, then verdicts that use it
+      write_node(1, 250, {1'b1, 2'b00, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd5, 3'd0});
+      write_node(1, 251, {1'b1, 2'b00, 3'd7, 3'd0, 3'd0, 3'd4, 3'd0, 3'd0, 3'd0, 3'd0});
+      link = {1'b0, 3'd4, 16'd600, 7'd125};
+      write_node(0, 5, link);
+      for (int i = 0; i < 24; i++) push_packets(600 + i, 1, 4, 2);
+      wait_verdicts();
+      check_counters("ring_burst");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // core_reset
+    // ----------------------------------------------------------------------
+
+    task automatic core_reset_once(int commands_before);
+      logic [79:0] frame;
+      logic [79:0] answer;
+      bit          ok;
+      bit          received;
+      logic [26:0] root;
+
+      // Completed commands, then one taken and left in progress
+      for (int i = 0; i < commands_before; i++) read_register(0, A_ID, top_id(), "ID before core reset");
+      for (int i = 0; i < 40; i++) push_packets(700 + i % 20, i < 20, 1, $urandom_range(2, 4));
+      repeat (30) @(negedge clk);
+      frame = make_frame(0, 0, REG_WRITE, A_REC_FLIP, 40'h0000000003);
+      @(negedge ring_clk);
+      ring_send(frame);
+      core_reset_assert();
+      desc_queue.delete();
+      ring_receive(answer, received);
+      repeat (5) @(negedge ring_clk);
+
+      // Commands while the core is in reset
+      ring_expect(0, 0, REG_READ, A_DESCRIPTORS, '0, ST_NOT_READY, 0, '0, "REG_READ in core reset");
+      ring_expect(0, 1, NODE_WRITE, 0, '0, ST_NOT_READY, 0, '0, "NODE_WRITE in core reset");
+      for (int stop = 1; stop <= 4; stop++) begin
+        ring_expect(stop, 0, REG_READ, A_VECTORS, '0, ST_NOT_READY, 0, '0, $sformatf("stop %0d read in core reset", stop));
+      end
+      repeat (3) @(negedge ring_clk);
+      if (desc_ready) fail("desc_ready high in core reset");
+
+      // Offer a descriptor through the release and the sweep
+      push_packets(760, 1, 1, 0);
+      core_reset_release();
+      repeat (6) @(negedge ring_clk);
+      read_register(0, A_REC_FLIP, '0, "REC_FLIP0 after core reset");
+      read_register(0, A_DESCRIPTORS, '0, "DESCRIPTORS during the sweep");
+      read_register(0, A_STATUS, '0, "STATUS during the sweep");
+      wait_core_ready();
+      @(negedge clk);
+      @(negedge clk);
+      if (first_transfer_after_reset != core_ready_edge) begin
+        fail($sformatf("descriptor offered through the sweep taken at edge %0d, desc_ready rose for edge %0d",
+                       first_transfer_after_reset, core_ready_edge));
+      end
+      push_packets(760, 0, 3, 2);
+      for (int i = 0; i < 16; i++) push_packets(770 + i, 1, 4, 2);
+      wait_verdicts();
+      check_counters("after core reset");
+      check_flip_registers("after core reset");
+    endtask
+
+    task automatic test_core_reset();
+      bring_up();
+      for (int i = 0; i < 16; i++) push_packets(650 + i, 1, 4, 2);
+      wait_verdicts();
+      core_reset_once(3);
+      core_reset_once(4);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // ring_reset
+    // ----------------------------------------------------------------------
+
+    task automatic ring_reset_once(int commands_before, int interrupt_after_bytes);
+      logic [79:0] frame;
+
+      for (int i = 0; i < commands_before; i++) read_register(1 + i % 4, A_ID, engine_id(), "ID before ring reset");
+
+      // Traffic across the reset
+      for (int i = 0; i < 48; i++) push_packets(800 + i, 1, 4, 2);
+      repeat (40) @(negedge clk);
+
+      // A command in progress, interrupted mid-frame or between frames
+      frame = make_frame(0, 1, NODE_WRITE, 0, {13'd0, node_word[0][0][0][26:0]});
+      @(negedge ring_clk);
+      ring_send(frame);
+      fork
+        ring_send(frame);
+        begin
+          repeat (interrupt_after_bytes) @(negedge ring_clk);
+          ring_reset_assert();
+        end
+      join
+      bench_model_pkg::ring_reset();
+      repeat (8) @(negedge ring_clk);
+      if (ring_in_ready) fail("ring_in_ready high during the ring reset");
+      ring_reset_release();
+      wait_ring_ready();
+
+      // First frame in the first cycle ring_in_ready is high
+      read_register(0, A_ID, top_id(), "ID right after the ring reset");
+      read_register(3, A_ID, engine_id(), "engine 2 ID right after the ring reset");
+      wait_verdicts();
+      check_counters("after ring reset");
+      check_flip_registers("after ring reset");
+    endtask
+
+    task automatic test_ring_reset();
+      bring_up();
+      ring_reset_once(3, 4);
+      ring_reset_once(2, 14);
+      for (int i = 0; i < 16; i++) push_packets(900 + i, 1, 4, 2);
+      wait_verdicts();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_edges
+    // ----------------------------------------------------------------------
+
+    // Offers the bytes of ID reads in every ring cycle, from byte 0 again
+    // whenever ring_in_ready falls
+    task automatic stream_frames();
+      logic [79:0] frame;
+      int          index;
+      frame = make_frame(0, 0, REG_READ, A_ID, '0);
+      index = 0;
+      @(negedge ring_clk);
+      while (ring_stream) begin
+        ring_in_valid = 1;
+        ring_in_data  = frame[79 - 8 * index -: 8];
+        if (ring_in_ready) index = (index + 1) % 10;
+        else index = 0;
+        @(negedge ring_clk);
+      end
+      ring_in_valid = 0;
+      repeat (10) @(negedge ring_clk);
+    endtask
+
+    task automatic test_reset_edges();
+      bring_up();
+
+      // Core reset with a descriptor offered in every cycle
+      for (int i = 0; i < 60; i++) push_packets(1000 + i, 1, 4, 0);
+      repeat (200) @(negedge clk);
+      core_reset_assert();
+      repeat (6) @(negedge clk);
+      desc_queue.delete();
+      for (int i = 0; i < 40; i++) push_packets(1100 + i, 1, 4, 0);
+      repeat (6) @(negedge ring_clk);
+      core_reset_release();
+      wait_core_ready();
+      wait_verdicts();
+      check_counters("after core reset");
+
+      // Ring reset with ring bytes offered in every cycle
+      ring_stream = 1;
+      fork
+        stream_frames();
+        begin
+          repeat (37) @(negedge ring_clk);
+          ring_reset_assert();
+          repeat (6) @(negedge ring_clk);
+          ring_reset_release();
+          wait_ring_ready();
+          repeat (25) @(negedge ring_clk);
+          ring_stream = 0;
+        end
+      join
+      ring_rx.delete();
+      ring_tag = ~ring_tag;
+
+      // Both again, the ring reset during the core reset
+      for (int i = 0; i < 40; i++) push_packets(1200 + i, 1, 4, 0);
+      repeat (150) @(negedge clk);
+      core_reset_assert();
+      ring_reset_assert();
+      desc_queue.delete();
+      push_packets(1300, 1, 4, 0);
+      repeat (5) @(negedge ring_clk);
+      ring_reset_release();
+      wait_ring_ready();
+      ring_expect(0, 0, REG_READ, A_ID, '0, ST_NOT_READY, 0, '0, "ID read during core reset");
+      core_reset_release();
+      wait_core_ready();
+      wait_verdicts();
+      read_register(0, A_ID, top_id(), "ID after both resets");
+      check_counters("after both resets");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // record_errors
+    // ----------------------------------------------------------------------
+
+    task automatic arm_record_flip(int word, logic [38:0] mask);
+      wait_verdicts();
+      write_register(0, A_REC_FLIP + word, {1'b0, mask}, $sformatf("REC_FLIP%0d", word));
+      read_register(0, A_REC_FLIP + word, {1'b0, mask}, $sformatf("REC_FLIP%0d read back", word));
+    endtask
+
+    task automatic test_record_errors();
+      longint count_before;
+      bring_up();
+
+      // Single-bit error, corrected, verdict unchanged
+      push_packets(1400, 1, 1, 2);
+      arm_record_flip(1, 39'h1 << 17);
+      push_packets(1400, 0, 1, 20);
+      wait_verdicts();
+      read_register(0, A_REC_FLIP + 1, '0, "REC_FLIP1 after its write");
+      push_packets(1400, 0, 2, 20);
+      wait_verdicts();
+      if (rec_corrected != 1) fail("single-bit error was not met by the model");
+
+      // Single-bit error in the check bits and in the overall parity bit
+      push_packets(1401, 1, 2, 2);
+      arm_record_flip(0, 39'h1 << 38);
+      push_packets(1401, 0, 1, 20);
+      arm_record_flip(3, 39'h1 << 33);
+      push_packets(1401, 0, 1, 20);
+      push_packets(1401, 0, 1, 20);
+      wait_verdicts();
+
+      // Double-bit error in a record at count two: no verdict until a start
+      push_packets(1402, 1, 1, 2);
+      arm_record_flip(2, 39'h3 << 4);
+      push_packets(1402, 0, 1, 20);
+      push_packets(1402, 0, 5, 20);
+      wait_verdicts();
+      push_packets(1402, 1, 4, 20);
+      wait_verdicts();
+
+      // Double-bit error in a saturated record: no second verdict
+      push_packets(1403, 1, 5, 2);
+      arm_record_flip(3, (39'h1 << 38) | 39'h1);
+      push_packets(1403, 0, 1, 20);
+      push_packets(1403, 0, 6, 20);
+      wait_verdicts();
+      push_packets(1403, 1, 4, 8);
+      wait_verdicts();
+
+      // Double-bit error with a start bit on the read
+      push_packets(1404, 1, 2, 2);
+      arm_record_flip(0, 39'h5 << 20);
+      push_packets(1404, 0, 1, 20);
+      push_packets(1404, 1, 4, 20);
+      wait_verdicts();
+
+      // Bypass window: hidden two and four cycles after, seen six after
+      for (int spacing = 2; spacing <= 8; spacing += 2) begin
+        push_packets(1410 + spacing, 1, 2, 2);
+        arm_record_flip(1, 39'h3 << 8);
+        count_before = rec_uncorrectable;
+        push_packets(1410 + spacing, 0, 1, 20);
+        push_packets(1410 + spacing, 0, 1, spacing);
+        wait_verdicts();
+        if ((spacing >= 6) != (rec_uncorrectable > count_before)) begin
+          fail($sformatf("bypass case at spacing %0d did not reach the intended read", spacing));
+        end
+        push_packets(1410 + spacing, 1, 4, 2);
+        wait_verdicts();
+      end
+
+      // Parity bit error in word 2, which holds last_time and the low sum
+      // bits. The lengths leave the sum at 3 mod 4 when the word is read,
+      // so a wrong bit 0 or 1 still moves the sum feature.
+      arm_record_flip(2, 39'h1 << 38);
+      count_before = rec_corrected;
+      push(make_descriptor(1430, 1, 8'hA5, 16'hC35A, 16'h0F0F, 1023, 16'h8000, next_tag), 20);
+      push(make_descriptor(1430, 0, 8'hA5, 16'hC35A, 16'h0F0F, 200, 16'h83E8, next_tag + 1), 20);
+      push(make_descriptor(1430, 0, 8'hA5, 16'hC35A, 16'h0F0F, 300, 16'h87D0, next_tag + 2), 20);
+      next_tag = (next_tag + 4) & 16'hFFFF;
+      checked_trigger(make_descriptor(1430, 0, 8'hA5, 16'hC35A, 16'h0F0F, 101, 16'h8BB8, next_tag - 1), 1440);
+      if (rec_corrected != count_before + 1) fail("word 2 error was not read as corrected");
+
+      check_counters("record_errors");
+      check_flip_registers("record_errors");
+
+      // Counters clear one at a time
+      if (rec_corrected == 0 || rec_uncorrectable == 0) fail("record counters not both set before the clear");
+      write_register(0, A_CORRECTED, '0, "clear REC_CORRECTED");
+      rec_corrected = 0;
+      read_register(0, A_UNCORRECT, 40'(rec_uncorrectable), "REC_UNCORRECTABLE after the other clear");
+      write_register(0, A_UNCORRECT, '0, "clear REC_UNCORRECTABLE");
+      rec_uncorrectable = 0;
+      check_counters("record counters cleared");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // node_errors
+    // ----------------------------------------------------------------------
+
+    task automatic flows_on_every_engine(int first_slot, int rounds);
+      for (int i = 0; i < 4 * rounds; i++) push_packets(first_slot + i, 1, 4, 2);
+      wait_verdicts();
+    endtask
+
+    task automatic test_node_errors();
+      logic [26:0] root0;
+      logic [26:0] bottom [2];
+      int          address;
+      longint      formats;
+
+      bring_up();
+      root0 = node_word[0][0][0][26:0];
+
+      // Parity error in engine 2 only
+      write_register(3, A_NODE_FLIP, 40'h400, "NODE_FLIP engine 2");
+      read_register(3, A_NODE_FLIP, 40'h400, "NODE_FLIP engine 2 read back");
+      write_node(0, 0, root0);
+      read_register(3, A_NODE_FLIP, '0, "NODE_FLIP engine 2 after the write");
+      flows_on_every_engine(1500, 3);
+      if (parity_errors[2] == 0 || parity_errors[0] + parity_errors[1] + parity_errors[3] != 0) begin
+        fail("parity case did not reach engine 2 alone");
+      end
+      check_counters("parity error");
+      write_node(0, 0, root0);
+
+      // Error in the parity bit itself, engine 0
+      write_register(1, A_NODE_FLIP, 40'h1 << 27, "NODE_FLIP engine 0");
+      write_node(0, 1, node_word[0][0][1][26:0]);
+      flows_on_every_engine(1520, 2);
+      write_node(0, 1, node_word[1][0][1][26:0]);
+
+      // Spare bits change nothing
+      write_register(2, A_NODE_FLIP, 40'h3F << 28, "NODE_FLIP engine 1 spare bits");
+      write_node(0, 2, node_word[0][0][2][26:0]);
+      flows_on_every_engine(1540, 2);
+
+      // Two flips inside one word keep parity and move the walk
+      write_register(4, A_NODE_FLIP, 40'h3 << 7, "NODE_FLIP engine 3 threshold");
+      write_node(0, 0, root0);
+      flows_on_every_engine(1560, 2);
+      write_node(0, 0, root0);
+
+      // Interior nodes at the last level of tree 0
+      formats = 0;
+      for (int a = 0; a < 256; a++) begin
+        if (node_set[0][TREE_DEPTH - 1][a] && node_word[0][TREE_DEPTH - 1][a][26]) begin
+          write_node(TREE_DEPTH - 1, a, {1'b0, 3'd2, 16'd1000, 7'd3});
+        end
+      end
+      run_probe_flows(16, 1600);
+      for (int e = 0; e < ENGINES; e++) formats += format_errors[e];
+      if (formats == 0) fail("no walk reached an interior node at the last level");
+      check_counters("node_errors");
+      check_flip_registers("node_errors");
+
+      // Engine counters clear one at a time
+      for (int e = 0; e < ENGINES; e++) begin
+        if (format_errors[e] == 0) fail($sformatf("engine %0d has no format errors before the clears", e));
+      end
+      for (int e = 0; e < ENGINES; e++) begin
+        write_register(e + 1, A_VECTORS, '0, $sformatf("clear engine %0d VECTORS", e));
+        vectors[e] = 0;
+        check_engine_counters(e, $sformatf("engine %0d after VECTORS clear", e));
+        write_register(e + 1, A_PARITY, '0, $sformatf("clear engine %0d PARITY_ERRORS", e));
+        parity_errors[e] = 0;
+        check_engine_counters(e, $sformatf("engine %0d after PARITY_ERRORS clear", e));
+        write_register(e + 1, A_FORMAT, '0, $sformatf("clear engine %0d FORMAT_ERRORS", e));
+        format_errors[e] = 0;
+        check_engine_counters(e, $sformatf("engine %0d after FORMAT_ERRORS clear", e));
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // registers
+    // ----------------------------------------------------------------------
+
+    task automatic test_registers();
+      logic [79:0] frame;
+      logic [79:0] answer;
+      bit          received;
+      logic [26:0] root0;
+
+      bring_up();
+      ring_max_gap = 3;
+
+      // Identification and hop numbering
+      read_register(0, A_ID, top_id(), "top ID");
+      for (int e = 1; e <= 4; e++) read_register(e, A_ID, engine_id(), $sformatf("stop %0d ID", e));
+      for (int hop = 5; hop <= 7; hop++) begin
+        frame = make_frame(hop, 0, REG_READ, A_ID, 40'h1234567890);
         @(negedge ring_clk);
         ring_send(frame);
-        tries = 0;
-        do begin
-          ring_send(frame);
-          ring_receive(answer, received);
-          if (!received) break;
-          if (in_burst) begin
-            if (frame_status(answer) != ST_BUSY) fail($sformatf("node write answered %0d during the burst", frame_status(answer)));
-            else busy_in_burst++;
-          end
-          tries++;
-        end while (frame_status(answer) == ST_BUSY && tries < 400);
         ring_receive(answer, received);
-        if (received && frame_status(answer) != ST_DONE && frame_status(answer) != ST_BUSY) begin
-          fail($sformatf("node write after the burst answered %0d", frame_status(answer)));
-        end
-        while (received && frame_status(answer) == ST_BUSY && tries < 400) begin
-          ring_send(frame);
-          ring_receive(answer, received);
-          tries++;
-        end
-        if (frame_status(answer) != ST_DONE) fail("node write issued during the burst never answered DONE");
-        ring_tag = ~ring_tag;
-        for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, 0, 3, new_leaf);
-        alternate_active = 0;
+        if (received) check_answer(frame, answer, ST_NONE, 0, '0, $sformatf("read at hop %0d", hop));
       end
-    join
-    wait_verdicts();
-    if (busy_in_burst < 2) fail($sformatf("only %0d BUSY answers during the burst", busy_in_burst));
-    check_burst(slots.size(), "ring_burst");
-
-    // New subtree under tree 5, then verdicts that use it
-    write_node(1, 250, {1'b1, 2'b00, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd0, 3'd5, 3'd0});
-    write_node(1, 251, {1'b1, 2'b00, 3'd7, 3'd0, 3'd0, 3'd4, 3'd0, 3'd0, 3'd0, 3'd0});
-    link = {1'b0, 3'd4, 16'd600, 7'd125};
-    write_node(0, 5, link);
-    for (int i = 0; i < 24; i++) push_packets(600 + i, 1, 4, 2);
-    wait_verdicts();
-    check_counters("ring_burst");
-  endtask
-
-  // ----------------------------------------------------------------------
-  // core_reset
-  // ----------------------------------------------------------------------
-
-  task automatic core_reset_once(int commands_before);
-    logic [79:0] frame;
-    logic [79:0] answer;
-    bit          ok;
-    bit          received;
-    logic [26:0] root;
-
-    // Completed commands, then one taken and left in progress
-    for (int i = 0; i < commands_before; i++) read_register(0, A_ID, top_id(), "ID before core reset");
-    for (int i = 0; i < 40; i++) push_packets(700 + i % 20, i < 20, 1, $urandom_range(2, 4));
-    repeat (30) @(negedge clk);
-    frame = make_frame(0, 0, REG_WRITE, A_REC_FLIP, 40'h0000000003);
-    @(negedge ring_clk);
-    ring_send(frame);
-    core_reset_assert();
-    desc_queue.delete();
-    ring_receive(answer, received);
-    repeat (5) @(negedge ring_clk);
-
-    // Commands while the core is in reset
-    ring_expect(0, 0, REG_READ, A_DESCRIPTORS, '0, ST_NOT_READY, 0, '0, "REG_READ in core reset");
-    ring_expect(0, 1, NODE_WRITE, 0, '0, ST_NOT_READY, 0, '0, "NODE_WRITE in core reset");
-    ring_expect(2, 0, REG_READ, A_VECTORS, '0, ST_NOT_READY, 0, '0, "engine read in core reset");
-    repeat (3) @(negedge ring_clk);
-    if (desc_ready) fail("desc_ready high in core reset");
-
-    // Offer a descriptor through the release and the sweep
-    push_packets(760, 1, 1, 0);
-    core_reset_release();
-    repeat (6) @(negedge ring_clk);
-    read_register(0, A_REC_FLIP, '0, "REC_FLIP0 after core reset");
-    read_register(0, A_DESCRIPTORS, '0, "DESCRIPTORS during the sweep");
-    read_register(0, A_STATUS, '0, "STATUS during the sweep");
-    wait_core_ready();
-    @(negedge clk);
-    @(negedge clk);
-    if (first_transfer_after_reset != core_ready_edge) begin
-      fail($sformatf("descriptor offered through the sweep taken at edge %0d, desc_ready rose for edge %0d",
-                     first_transfer_after_reset, core_ready_edge));
-    end
-    push_packets(760, 0, 3, 2);
-    for (int i = 0; i < 16; i++) push_packets(770 + i, 1, 4, 2);
-    wait_verdicts();
-    check_counters("after core reset");
-    check_flip_registers("after core reset");
-  endtask
-
-  task automatic test_core_reset();
-    bring_up();
-    for (int i = 0; i < 16; i++) push_packets(650 + i, 1, 4, 2);
-    wait_verdicts();
-    core_reset_once(3);
-    core_reset_once(4);
-  endtask
-
-  // ----------------------------------------------------------------------
-  // ring_reset
-  // ----------------------------------------------------------------------
-
-  task automatic ring_reset_once(int commands_before, int interrupt_after_bytes);
-    logic [79:0] frame;
-
-    for (int i = 0; i < commands_before; i++) read_register(1 + i % 4, A_ID, engine_id(), "ID before ring reset");
-
-    // Traffic across the reset
-    for (int i = 0; i < 48; i++) push_packets(800 + i, 1, 4, 2);
-    repeat (40) @(negedge clk);
-
-    // A command in progress, interrupted mid-frame or between frames
-    frame = make_frame(0, 1, NODE_WRITE, 0, {13'd0, node_word[0][0][0][26:0]});
-    @(negedge ring_clk);
-    ring_send(frame);
-    fork
-      ring_send(frame);
-      begin
-        repeat (interrupt_after_bytes) @(negedge ring_clk);
-        ring_reset_assert();
-      end
-    join
-    bench_model_pkg::ring_reset();
-    repeat (8) @(negedge ring_clk);
-    if (ring_in_ready) fail("ring_in_ready high during the ring reset");
-    ring_reset_release();
-    wait_ring_ready();
-
-    // First frame in the first cycle ring_in_ready is high
-    read_register(0, A_ID, top_id(), "ID right after the ring reset");
-    read_register(3, A_ID, engine_id(), "engine 2 ID right after the ring reset");
-    wait_verdicts();
-    check_counters("after ring reset");
-    check_flip_registers("after ring reset");
-  endtask
-
-  task automatic test_ring_reset();
-    bring_up();
-    ring_reset_once(3, 4);
-    ring_reset_once(2, 14);
-    for (int i = 0; i < 16; i++) push_packets(900 + i, 1, 4, 2);
-    wait_verdicts();
-  endtask
-
-  // ----------------------------------------------------------------------
-  // reset_edges
-  // ----------------------------------------------------------------------
-
-  bit ring_stream = 0;
-
-  // Offers the bytes of ID reads in every ring cycle, from byte 0 again
-  // whenever ring_in_ready falls
-  task automatic stream_frames();
-    logic [79:0] frame;
-    int          index;
-    frame = make_frame(0, 0, REG_READ, A_ID, '0);
-    index = 0;
-    @(negedge ring_clk);
-    while (ring_stream) begin
-      ring_in_valid = 1;
-      ring_in_data  = frame[79 - 8 * index -: 8];
-      if (ring_in_ready) index = (index + 1) % 10;
-      else index = 0;
-      @(negedge ring_clk);
-    end
-    ring_in_valid = 0;
-    repeat (10) @(negedge ring_clk);
-  endtask
-
-  task automatic test_reset_edges();
-    bring_up();
-
-    // Core reset with a descriptor offered in every cycle
-    for (int i = 0; i < 60; i++) push_packets(1000 + i, 1, 4, 0);
-    repeat (200) @(negedge clk);
-    core_reset_assert();
-    repeat (6) @(negedge clk);
-    desc_queue.delete();
-    for (int i = 0; i < 40; i++) push_packets(1100 + i, 1, 4, 0);
-    repeat (6) @(negedge ring_clk);
-    core_reset_release();
-    wait_core_ready();
-    wait_verdicts();
-    check_counters("after core reset");
-
-    // Ring reset with ring bytes offered in every cycle
-    ring_stream = 1;
-    fork
-      stream_frames();
-      begin
-        repeat (37) @(negedge ring_clk);
-        ring_reset_assert();
-        repeat (6) @(negedge ring_clk);
-        ring_reset_release();
-        wait_ring_ready();
-        repeat (25) @(negedge ring_clk);
-        ring_stream = 0;
-      end
-    join
-    ring_rx.delete();
-    ring_tag = ~ring_tag;
-
-    // Both again, the ring reset during the core reset
-    for (int i = 0; i < 40; i++) push_packets(1200 + i, 1, 4, 0);
-    repeat (150) @(negedge clk);
-    core_reset_assert();
-    ring_reset_assert();
-    desc_queue.delete();
-    push_packets(1300, 1, 4, 0);
-    repeat (5) @(negedge ring_clk);
-    ring_reset_release();
-    wait_ring_ready();
-    ring_expect(0, 0, REG_READ, A_ID, '0, ST_NOT_READY, 0, '0, "ID read during core reset");
-    core_reset_release();
-    wait_core_ready();
-    wait_verdicts();
-    read_register(0, A_ID, top_id(), "ID after both resets");
-    check_counters("after both resets");
-  endtask
-
-  // ----------------------------------------------------------------------
-  // record_errors
-  // ----------------------------------------------------------------------
-
-  task automatic arm_record_flip(int word, logic [38:0] mask);
-    wait_verdicts();
-    write_register(0, A_REC_FLIP + word, {1'b0, mask}, $sformatf("REC_FLIP%0d", word));
-    read_register(0, A_REC_FLIP + word, {1'b0, mask}, $sformatf("REC_FLIP%0d read back", word));
-  endtask
-
-  task automatic test_record_errors();
-    longint count_before;
-    bring_up();
-
-    // Single-bit error, corrected, verdict unchanged
-    push_packets(1400, 1, 1, 2);
-    arm_record_flip(1, 39'h1 << 17);
-    push_packets(1400, 0, 1, 20);
-    wait_verdicts();
-    read_register(0, A_REC_FLIP + 1, '0, "REC_FLIP1 after its write");
-    push_packets(1400, 0, 2, 20);
-    wait_verdicts();
-    if (rec_corrected != 1) fail("single-bit error was not met by the model");
-
-    // Single-bit error in the check bits and in the overall parity bit
-    push_packets(1401, 1, 2, 2);
-    arm_record_flip(0, 39'h1 << 38);
-    push_packets(1401, 0, 1, 20);
-    arm_record_flip(3, 39'h1 << 33);
-    push_packets(1401, 0, 1, 20);
-    push_packets(1401, 0, 1, 20);
-    wait_verdicts();
-
-    // Double-bit error in a record at count two: no verdict until a start
-    push_packets(1402, 1, 1, 2);
-    arm_record_flip(2, 39'h3 << 4);
-    push_packets(1402, 0, 1, 20);
-    push_packets(1402, 0, 5, 20);
-    wait_verdicts();
-    push_packets(1402, 1, 4, 20);
-    wait_verdicts();
-
-    // Double-bit error in a saturated record: no second verdict
-    push_packets(1403, 1, 5, 2);
-    arm_record_flip(3, (39'h1 << 38) | 39'h1);
-    push_packets(1403, 0, 1, 20);
-    push_packets(1403, 0, 6, 20);
-    wait_verdicts();
-    push_packets(1403, 1, 4, 8);
-    wait_verdicts();
-
-    // Double-bit error with a start bit on the read
-    push_packets(1404, 1, 2, 2);
-    arm_record_flip(0, 39'h5 << 20);
-    push_packets(1404, 0, 1, 20);
-    push_packets(1404, 1, 4, 20);
-    wait_verdicts();
-
-    // Bypass window: hidden two and four cycles after, seen six after
-    for (int spacing = 2; spacing <= 8; spacing += 2) begin
-      push_packets(1410 + spacing, 1, 2, 2);
-      arm_record_flip(1, 39'h3 << 8);
-      count_before = rec_uncorrectable;
-      push_packets(1410 + spacing, 0, 1, 20);
-      push_packets(1410 + spacing, 0, 1, spacing);
-      wait_verdicts();
-      if ((spacing >= 6) != (rec_uncorrectable > count_before)) begin
-        fail($sformatf("bypass case at spacing %0d did not reach the intended read", spacing));
-      end
-      push_packets(1410 + spacing, 1, 4, 2);
-      wait_verdicts();
-    end
-
-    check_counters("record_errors");
-    check_flip_registers("record_errors");
-  endtask
-
-  // ----------------------------------------------------------------------
-  // node_errors
-  // ----------------------------------------------------------------------
-
-  task automatic flows_on_every_engine(int first_slot, int rounds);
-    for (int i = 0; i < 4 * rounds; i++) push_packets(first_slot + i, 1, 4, 2);
-    wait_verdicts();
-  endtask
-
-  task automatic test_node_errors();
-    logic [26:0] root0;
-    logic [26:0] bottom [2];
-    int          address;
-    longint      formats;
-
-    bring_up();
-    root0 = node_word[0][0][0][26:0];
-
-    // Parity error in engine 2 only
-    write_register(3, A_NODE_FLIP, 40'h400, "NODE_FLIP engine 2");
-    read_register(3, A_NODE_FLIP, 40'h400, "NODE_FLIP engine 2 read back");
-    write_node(0, 0, root0);
-    read_register(3, A_NODE_FLIP, '0, "NODE_FLIP engine 2 after the write");
-    flows_on_every_engine(1500, 3);
-    if (parity_errors[2] == 0 || parity_errors[0] + parity_errors[1] + parity_errors[3] != 0) begin
-      fail("parity case did not reach engine 2 alone");
-    end
-    check_counters("parity error");
-    write_node(0, 0, root0);
-
-    // Error in the parity bit itself, engine 0
-    write_register(1, A_NODE_FLIP, 40'h1 << 27, "NODE_FLIP engine 0");
-    write_node(0, 1, node_word[0][0][1][26:0]);
-    flows_on_every_engine(1520, 2);
-    write_node(0, 1, node_word[1][0][1][26:0]);
-
-    // Spare bits change nothing
-    write_register(2, A_NODE_FLIP, 40'h3F << 28, "NODE_FLIP engine 1 spare bits");
-    write_node(0, 2, node_word[0][0][2][26:0]);
-    flows_on_every_engine(1540, 2);
-
-    // Two flips inside one word keep parity and move the walk
-    write_register(4, A_NODE_FLIP, 40'h3 << 7, "NODE_FLIP engine 3 threshold");
-    write_node(0, 0, root0);
-    flows_on_every_engine(1560, 2);
-    write_node(0, 0, root0);
-
-    // Interior nodes at the last level of tree 0
-    formats = 0;
-    for (int a = 0; a < 256; a++) begin
-      if (node_set[0][TREE_DEPTH - 1][a] && node_word[0][TREE_DEPTH - 1][a][26]) begin
-        write_node(TREE_DEPTH - 1, a, {1'b0, 3'd2, 16'd1000, 7'd3});
-      end
-    end
-    run_probe_flows(16, 1600);
-    for (int e = 0; e < ENGINES; e++) formats += format_errors[e];
-    if (formats == 0) fail("no walk reached an interior node at the last level");
-    check_counters("node_errors");
-    check_flip_registers("node_errors");
-  endtask
-
-  // ----------------------------------------------------------------------
-  // registers
-  // ----------------------------------------------------------------------
-
-  task automatic test_registers();
-    logic [79:0] frame;
-    logic [79:0] answer;
-    bit          received;
-    logic [26:0] root0;
-
-    bring_up();
-    ring_max_gap = 3;
-
-    // Identification and hop numbering
-    read_register(0, A_ID, top_id(), "top ID");
-    for (int e = 1; e <= 4; e++) read_register(e, A_ID, engine_id(), $sformatf("stop %0d ID", e));
-    for (int hop = 5; hop <= 7; hop++) begin
-      frame = make_frame(hop, 0, REG_READ, A_ID, 40'h1234567890);
+      frame = make_frame(255, 0, REG_READ, A_ID, '0);
       @(negedge ring_clk);
       ring_send(frame);
       ring_receive(answer, received);
-      if (received) check_answer(frame, answer, ST_NONE, 0, '0, $sformatf("read at hop %0d", hop));
-    end
-    frame = make_frame(255, 0, REG_READ, A_ID, '0);
-    @(negedge ring_clk);
-    ring_send(frame);
-    ring_receive(answer, received);
-    if (received) check_answer(frame, answer, ST_NONE, 0, '0, "read at hop 255");
+      if (received) check_answer(frame, answer, ST_NONE, 0, '0, "read at hop 255");
 
-    // NOP frames, with and without broadcast
-    for (int hop = 0; hop <= 4; hop++) begin
-      frame = make_frame(hop, hop[0], NOP, 16'h0010, 40'hA5A5A5A5A5);
+      // NOP frames, with and without broadcast
+      for (int hop = 0; hop <= 4; hop++) begin
+        frame = make_frame(hop, hop[0], NOP, 16'h0010, 40'hA5A5A5A5A5);
+        @(negedge ring_clk);
+        ring_send(frame);
+        ring_receive(answer, received);
+        if (received) check_answer(frame, answer, ST_NONE, 0, '0, $sformatf("NOP at hop %0d", hop));
+      end
+
+      // Counters after traffic, cleared by a write
+      for (int i = 0; i < 8; i++) push_packets(1700 + i, 1, 4, 2);
+      wait_verdicts();
+      check_counters("registers");
+      write_register(0, A_DESCRIPTORS, 40'hFFFFFFFFFF, "clear DESCRIPTORS");
+      descriptors = 0;
+      write_register(0, A_TRIGGERS, '0, "clear TRIGGERS");
+      triggers = 0;
+      write_register(0, A_VERDICTS, 40'h1, "clear VERDICTS");
+      bench_model_pkg::verdicts = 0;
+      write_register(0, A_CORRECTED, '0, "clear REC_CORRECTED");
+      write_register(0, A_UNCORRECT, '0, "clear REC_UNCORRECTABLE");
+      for (int e = 0; e < ENGINES; e++) begin
+        write_register(e + 1, A_VECTORS, '0, "clear VECTORS");
+        vectors[e] = 0;
+        write_register(e + 1, A_PARITY, '0, "clear PARITY_ERRORS");
+        write_register(e + 1, A_FORMAT, '0, "clear FORMAT_ERRORS");
+      end
+      check_counters("cleared");
+
+      // Injection registers read back, unused bits zero
+      for (int n = 0; n < 4; n++) begin
+        write_register(0, A_REC_FLIP + n, 40'hFF_FFFF_FFFF >> n, $sformatf("REC_FLIP%0d", n));
+      end
+      for (int e = 0; e < ENGINES; e++) write_register(e + 1, A_NODE_FLIP, 40'hFF_FFFF_FFFF >> e, "NODE_FLIP");
+      check_flip_registers("written");
+      for (int n = 0; n < 4; n++) write_register(0, A_REC_FLIP + n, '0, "REC_FLIP clear");
+      for (int e = 0; e < ENGINES; e++) write_register(e + 1, A_NODE_FLIP, '0, "NODE_FLIP clear");
+      check_flip_registers("cleared");
+
+      // Broadcast register write
+      ring_expect(0, 1, REG_WRITE, A_NODE_FLIP, 40'h1, ST_DONE, 0, '0, "broadcast NODE_FLIP");
+      for (int e = 0; e < ENGINES; e++) node_flip[e] = 34'h1;
+      check_flip_registers("broadcast");
+      ring_expect(0, 1, REG_WRITE, A_NODE_FLIP, 40'h0, ST_DONE, 0, '0, "broadcast NODE_FLIP clear");
+      for (int e = 0; e < ENGINES; e++) node_flip[e] = '0;
+
+      // ERROR answers
+      ring_expect(0, 0, REG_READ, 16'h0002, '0, ST_ERROR, 0, '0, "top unknown address");
+      ring_expect(0, 0, REG_WRITE, 16'h0024, '0, ST_ERROR, 0, '0, "top unknown write address");
+      ring_expect(2, 0, REG_READ, 16'h0001, '0, ST_ERROR, 0, '0, "engine unknown address");
+      ring_expect(4, 0, REG_READ, 16'h0013, '0, ST_ERROR, 0, '0, "engine unknown address");
+      ring_expect(0, 0, REG_WRITE, A_ID, 40'h1, ST_ERROR, 0, '0, "write to top ID");
+      ring_expect(1, 0, REG_WRITE, A_ID, 40'h1, ST_ERROR, 0, '0, "write to engine ID");
+      for (int opcode = 4; opcode < 16; opcode += 5) begin
+        ring_expect(0, 0, opcode, A_ID, '0, ST_ERROR, 0, '0, $sformatf("opcode %0d at the top", opcode));
+        ring_expect(3, 0, opcode, A_ID, '0, ST_ERROR, 0, '0, $sformatf("opcode %0d at engine 2", opcode));
+      end
+      ring_expect(0, 1, REG_READ, A_ID, '0, ST_ERROR, 0, '0, "broadcast REG_READ");
+      ring_expect(0, 0, NODE_WRITE, 0, '0, ST_ERROR, 0, '0, "NODE_WRITE to the top");
+      if (TREE_DEPTH < 16) begin
+        ring_expect(0, 1, NODE_WRITE, TREE_DEPTH << 8, '0, ST_ERROR, 0, '0, "NODE_WRITE at level D");
+        ring_expect(0, 1, NODE_WRITE, 15 << 8 | 7, '0, ST_ERROR, 0, '0, "NODE_WRITE at level 15");
+      end
+      read_register(0, A_ID, top_id(), "top ID after errors");
+
+      // The last level takes node writes
+      write_node(TREE_DEPTH - 1, 255, 27'h400_0000);
+
+      // Tag: a repeat after DONE is not executed, a toggled tag is
+      root0 = node_word[0][0][0][26:0];
+      write_register(2, A_NODE_FLIP, 40'h800, "NODE_FLIP engine 1");
+      frame = make_frame(0, 1, NODE_WRITE, 0, {13'd0, root0});
+      ring_expect_frame(frame, ST_DONE, 0, '0, "node write with tag");
+      for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, 0, 0, root0);
       @(negedge ring_clk);
       ring_send(frame);
       ring_receive(answer, received);
-      if (received) check_answer(frame, answer, ST_NONE, 0, '0, $sformatf("NOP at hop %0d", hop));
-    end
+      if (received) check_answer(frame, answer, ST_DONE, 0, '0, "repeat of a completed node write");
+      for (int i = 0; i < 8; i++) push_packets(1720 + i, 1, 4, 2);
+      wait_verdicts();
+      if (parity_errors[1] == 0) fail("tag case did not reach engine 1");
+      write_node(0, 0, root0);
+      for (int i = 0; i < 8; i++) push_packets(1740 + i, 1, 4, 2);
+      wait_verdicts();
+      check_counters("registers end");
+    endtask
 
-    // Counters after traffic, cleared by a write
-    for (int i = 0; i < 8; i++) push_packets(1700 + i, 1, 4, 2);
-    wait_verdicts();
-    check_counters("registers");
-    write_register(0, A_DESCRIPTORS, 40'hFFFFFFFFFF, "clear DESCRIPTORS");
-    descriptors = 0;
-    write_register(0, A_TRIGGERS, '0, "clear TRIGGERS");
-    triggers = 0;
-    write_register(0, A_VERDICTS, 40'h1, "clear VERDICTS");
-    bench_model_pkg::verdicts = 0;
-    write_register(0, A_CORRECTED, '0, "clear REC_CORRECTED");
-    write_register(0, A_UNCORRECT, '0, "clear REC_UNCORRECTABLE");
-    for (int e = 0; e < ENGINES; e++) begin
-      write_register(e + 1, A_VECTORS, '0, "clear VECTORS");
-      vectors[e] = 0;
-      write_register(e + 1, A_PARITY, '0, "clear PARITY_ERRORS");
-      write_register(e + 1, A_FORMAT, '0, "clear FORMAT_ERRORS");
-    end
-    check_counters("cleared");
+    // ----------------------------------------------------------------------
+    // random
+    // ----------------------------------------------------------------------
 
-    // Injection registers read back, unused bits zero
-    for (int n = 0; n < 4; n++) begin
-      write_register(0, A_REC_FLIP + n, 40'hFF_FFFF_FFFF >> n, $sformatf("REC_FLIP%0d", n));
-    end
-    for (int e = 0; e < ENGINES; e++) write_register(e + 1, A_NODE_FLIP, 40'hFF_FFFF_FFFF >> e, "NODE_FLIP");
-    check_flip_registers("written");
-    for (int n = 0; n < 4; n++) write_register(0, A_REC_FLIP + n, '0, "REC_FLIP clear");
-    for (int e = 0; e < ENGINES; e++) write_register(e + 1, A_NODE_FLIP, '0, "NODE_FLIP clear");
-    check_flip_registers("cleared");
+    task automatic test_random();
+      int slot;
+      int gaps [6] = '{2, 2, 2, 4, 6, 12};
+      bring_up();
+      for (int i = 0; i < 1500; i++) begin
+        slot = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 2047) : $urandom_range(1800, 1831);
+        push_packets(slot, $urandom_range(0, 11) == 0, 1, gaps[$urandom_range(0, 5)]);
+        if (i % 500 == 499) wait_descriptors();
+      end
+      wait_verdicts();
+      check_counters("random");
+      if (triggers < 50) fail($sformatf("random traffic gave only %0d triggers", triggers));
+    endtask
 
-    // Broadcast register write
-    ring_expect(0, 1, REG_WRITE, A_NODE_FLIP, 40'h1, ST_DONE, 0, '0, "broadcast NODE_FLIP");
-    for (int e = 0; e < ENGINES; e++) node_flip[e] = 34'h1;
-    check_flip_registers("broadcast");
-    ring_expect(0, 1, REG_WRITE, A_NODE_FLIP, 40'h0, ST_DONE, 0, '0, "broadcast NODE_FLIP clear");
-    for (int e = 0; e < ENGINES; e++) node_flip[e] = '0;
-
-    // ERROR answers
-    ring_expect(0, 0, REG_READ, 16'h0002, '0, ST_ERROR, 0, '0, "top unknown address");
-    ring_expect(0, 0, REG_WRITE, 16'h0024, '0, ST_ERROR, 0, '0, "top unknown write address");
-    ring_expect(2, 0, REG_READ, 16'h0001, '0, ST_ERROR, 0, '0, "engine unknown address");
-    ring_expect(4, 0, REG_READ, 16'h0013, '0, ST_ERROR, 0, '0, "engine unknown address");
-    ring_expect(0, 0, REG_WRITE, A_ID, 40'h1, ST_ERROR, 0, '0, "write to top ID");
-    ring_expect(1, 0, REG_WRITE, A_ID, 40'h1, ST_ERROR, 0, '0, "write to engine ID");
-    for (int opcode = 4; opcode < 16; opcode += 5) begin
-      ring_expect(0, 0, opcode, A_ID, '0, ST_ERROR, 0, '0, $sformatf("opcode %0d at the top", opcode));
-      ring_expect(3, 0, opcode, A_ID, '0, ST_ERROR, 0, '0, $sformatf("opcode %0d at engine 2", opcode));
-    end
-    ring_expect(0, 1, REG_READ, A_ID, '0, ST_ERROR, 0, '0, "broadcast REG_READ");
-    ring_expect(0, 0, NODE_WRITE, 0, '0, ST_ERROR, 0, '0, "NODE_WRITE to the top");
-    ring_expect(0, 1, NODE_WRITE, TREE_DEPTH << 8, '0, ST_ERROR, 0, '0, "NODE_WRITE at level D");
-    ring_expect(0, 1, NODE_WRITE, 15 << 8 | 7, '0, ST_ERROR, 0, '0, "NODE_WRITE at level 15");
-    read_register(0, A_ID, top_id(), "top ID after errors");
-
-    // Tag: a repeat after DONE is not executed, a toggled tag is
-    root0 = node_word[0][0][0][26:0];
-    write_register(2, A_NODE_FLIP, 40'h800, "NODE_FLIP engine 1");
-    frame = make_frame(0, 1, NODE_WRITE, 0, {13'd0, root0});
-    ring_expect_frame(frame, ST_DONE, 0, '0, "node write with tag");
-    for (int e = 0; e < ENGINES; e++) bench_model_pkg::node_write(e, 0, 0, root0);
-    @(negedge ring_clk);
-    ring_send(frame);
-    ring_receive(answer, received);
-    if (received) check_answer(frame, answer, ST_DONE, 0, '0, "repeat of a completed node write");
-    for (int i = 0; i < 8; i++) push_packets(1720 + i, 1, 4, 2);
-    wait_verdicts();
-    if (parity_errors[1] == 0) fail("tag case did not reach engine 1");
-    write_node(0, 0, root0);
-    for (int i = 0; i < 8; i++) push_packets(1740 + i, 1, 4, 2);
-    wait_verdicts();
-    check_counters("registers end");
-  endtask
-
-  // ----------------------------------------------------------------------
-  // random
-  // ----------------------------------------------------------------------
-
-  task automatic test_random();
-    int slot;
-    int gaps [6] = '{2, 2, 2, 4, 6, 12};
-    bring_up();
-    for (int i = 0; i < 1500; i++) begin
-      slot = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 2047) : $urandom_range(1800, 1831);
-      push_packets(slot, $urandom_range(0, 11) == 0, 1, gaps[$urandom_range(0, 5)]);
-      if (i % 500 == 499) wait_descriptors();
-    end
-    wait_verdicts();
-    check_counters("random");
-    if (triggers < 50) fail($sformatf("random traffic gave only %0d triggers", triggers));
-  endtask
+  endclass
 
   // ======================================================================
   // Run
   // ======================================================================
 
   initial begin
-    int     seed;
-    real    limit_ns;
-    seed = 1;
+    int         seed;
+    bench_steps steps;
+    seed  = 1;
+    steps = new;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, seed %0d, TREE_DEPTH %0d", test_name, seed, TREE_DEPTH);
 
     case (test_name)
-      "workload":      test_workload();
-      "same_slot":     test_same_slot();
-      "ring_burst":    test_ring_burst();
-      "core_reset":    test_core_reset();
-      "ring_reset":    test_ring_reset();
-      "reset_edges":   test_reset_edges();
-      "record_errors": test_record_errors();
-      "node_errors":   test_node_errors();
-      "registers":     test_registers();
-      "random":        test_random();
+      "workload":      steps.test_workload();
+      "same_slot":     steps.test_same_slot();
+      "ring_burst":    steps.test_ring_burst();
+      "core_reset":    steps.test_core_reset();
+      "ring_reset":    steps.test_ring_reset();
+      "reset_edges":   steps.test_reset_edges();
+      "record_errors": steps.test_record_errors();
+      "node_errors":   steps.test_node_errors();
+      "registers":     steps.test_registers();
+      "random":        steps.test_random();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
