@@ -148,10 +148,10 @@ ci: ci-model ci-signoff ci-flow ci-early
 ci-model:
 	python3 -m pytest -q tests
 
-# Lock, design, bench and mutants at the top, lock and design at the
+# Lock, design, bench, coverage and mutants at the top, lock and design at the
 # partition, each in its own folder since a run empties its folder
 ci-signoff:
-	signoff run signoff/flow_classifier.toml --only lock,design,bench,mutants \
+	signoff run signoff/flow_classifier.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/ci_flow_classifier
 	signoff run signoff/tree_engine.toml --only lock,design \
 	  --out $(SIGNOFF_OUT)/ci_tree_engine

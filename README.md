@@ -29,7 +29,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants`
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at the top, `signoff run --early` at both levels, and the partition's flow
 through global placement with the floorplan and scan check. Other targets:
 
