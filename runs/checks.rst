@@ -1,0 +1,59 @@
+.. ======================================================================
+.. checks.rst    Own checks seen to fail on bad inputs
+.. ======================================================================
+
+=====================================
+Own checks seen to fail on bad inputs
+=====================================
+
+1. Checks
+=========
+
+Each of the project's own checks was run once on a deliberately damaged
+input, in a scratch copy under ``build/``, and failed as intended. None of
+the damaged inputs is committed. The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Damaged input
+     - Result
+   * - ``flow/checks/check_floorplan.tcl``
+     - placed partition (depth 14) with the level-5 SRAM turned R180 and
+       ``vector_valid`` moved to the east edge
+     - four FAIL lines, among them "level 5 R180 ... R0 ... wanted" and
+       "vector_valid on east, west wanted", exit status 2
+   * - ``flow/checks/scan_shift.py``
+     - partition netlist with the SI pins of chain 0 positions 100 and 200
+       swapped
+     - chain 0 FAIL, flops 100 to 199 read unknown, "2 passed, 1 failed",
+       exit status 1
+   * - ``flow/checks/scan_shift.py``
+     - chain listing with positions 300 and 301 of chain 0 swapped
+     - chain 0 FAIL, exit status 1 (the check reads every flop at eight
+       successive edges, so a swap escapes once in 256 patterns)
+   * - ``flow/checks/scan_shift.py``
+     - top listing with engines 1 and 2 swapped in the ring chain
+     - chain 8 FAIL, "8 passed, 1 failed", exit status 1
+   * - testbench, ``tb/flow_classifier_tb.sv``
+     - expectations altered one at a time: a verdict's class, the latency
+       bound two cycles lower, the rate bound at 501, the ``DESCRIPTORS``
+       value, the ring hop byte, one verdict missing, the sweep length, the
+       ``ring_in_ready`` and ``desc_ready`` reset edges, and a corrupted
+       ``tests/cases/workload_verdicts.hex``
+     - each run ended with ``BENCH FAIL``; the altered lines were then
+       removed
+   * - ``tests/test_model.py``
+     - model copies with a wrong SEC-DED correction, a wrong class-select
+       tie rule, a wrong ``min_gap`` update and a wrong hop count
+     - failing tests in each case
+
+2. Not yet demonstrated
+=======================
+
+The CI mode of the floorplan check (unconstrained endpoints, unmatched
+constraints, illegal macros, unconnected supplies) was seen to fail on the
+top's two unconstrained reset synchronizer inputs at depth 14 (run fc-04),
+which was a real fault, and not on a planted one.
