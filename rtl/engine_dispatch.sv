@@ -19,6 +19,24 @@ module engine_dispatch (
   output logic [2:0]   dispatch_count
 );
 
+  // Assertion arming
+  // The check starts only after four consecutive cycles of reset. From a
+  // random start the reset registers can show at most three random lows
+  // before the pin's reset arrives, and the state is random until then.
+  // These registers feed only the assertion, which synthesis removes.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 4;
 
   // ======================================================================
@@ -121,7 +139,7 @@ module engine_dispatch (
 
   // The ready rule leaves room for every trigger still in the pipeline
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & checks_armed) begin
       queue_overflow : assert (!(queue_push & (queue_count == 3'(DEPTH))));
     end
   end

@@ -17,6 +17,24 @@ module verdict_merge (
   output logic [31:0]     verdict_data
 );
 
+  // Assertion arming
+  // The check starts only after four consecutive cycles of reset. From a
+  // random start the reset registers can show at most three random lows
+  // before the pin's reset arrives, and the state is random until then.
+  // These registers feed only the assertion, which synthesis removes.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENGINES = 4;
 
   // ======================================================================
@@ -74,7 +92,7 @@ module verdict_merge (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n & checks_armed) begin
         entry_overflow : assert (!(entry_store[e] & entry_valid[e] & !(send_held & (pointer == 2'(e)))));
       end
     end
