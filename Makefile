@@ -13,11 +13,14 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Inputs of each stage, by level
 SOURCES   = $(sort $(wildcard rtl/*.sv)) flow/cells/clock_gate.v
-SETUP     = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_top.tcl
-FLOORPLAN = $(SETUP) flow/scripts/flow.sdc flow/scripts/floorplan_post.tcl \
+# ORFS copies the flow's SDC at synthesis, so it is an input of that stage
+SETUP     = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_top.tcl \
+            flow/scripts/flow.sdc
+FLOORPLAN = $(SETUP) flow/scripts/floorplan_post.tcl \
             flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
             $(wildcard flow/constraints/$(1)_func.sdc)
-PLACE     = $(SETUP) flow/$(1)/pins.tcl
+PLACE     = $(SETUP) flow/$(1)/pins.tcl flow/scripts/scan_stitch.tcl \
+            $(wildcard flow/$(1)/place_post.tcl)
 
 # ORFS for one level, working under build/flow/LEVEL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -37,6 +37,11 @@ export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The typical corner serves only the partition's timing view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/set_rc.tcl
+
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
@@ -62,3 +67,16 @@ export HOLD_SLACK_MARGIN      = 10
 export TNS_END_PERCENT        = 100
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# The stock repair after the tree times ports against the ideal clock.
+# The hooks instead hang the SRAMs on the register tree, read the
+# constraints again against the built tree and repair there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SCRIPT_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(SCRIPT_DIR)/cts_post.tcl

@@ -57,8 +57,8 @@ setting of ``TREE_DEPTH``. It costs one latency cycle per level (34
 cycles for the trigger bound) and 8 more SRAMs (68 in all). No logic is
 to be added to close the remaining gap.
 
-The package still holds ``TREE_DEPTH = 14``, and every run in this folder
-is at depth 14.
+``TREE_DEPTH`` is now 16. Runs te-01 to te-05 and fc-01 to fc-04 were
+made at depth 14, and later runs at depth 16.
 
 3. Partition outline
 ====================
@@ -66,44 +66,46 @@ is at depth 14.
 The outline is a 2:1 rectangle sized so that the final revision starts at
 54% utilization, counted as standard cells after scan replacement plus
 macros over the core. The final revision's SEC-DED decoders were not
-synthesized here, so the planned 8% of logic is taken as their cost.
+synthesized here, so the planned 8% of logic is taken as their cost. The
+figures below are from the depth-16 floorplan of te-06, which placed
+14,666 cells (LEF footprints 1,985 um2 before scan replacement).
 
 =========================================  ==========
 Item                                       um2
 =========================================  ==========
-cells at the floorplan (1,787 + 221 scan)  2,008
-final revision, 8% more logic              2,169
-14 SRAMs of 8.93 x 42 um                   5,251
-core for 54%: (2,169 + 5,251) / 0.54       13,740
+cells at the floorplan (1,985 + 246 scan)  2,231
+final revision, 8% more logic              2,410
+16 SRAMs of 8.93 x 42 um                   6,001
+core for 54%: (2,410 + 6,001) / 0.54       15,576
 =========================================  ==========
 
-A 2:1 core of 13,740 um2 is 165.8 by 82.9 um. On the site grid it is
-165.78 by 82.89 um (3,070 sites by 307 rows), on which the final revision
-starts at 54.0% and the base at 52.8%. The base is only 1.2 points lower,
-not the four points stated, because the macros are more than two thirds
-of the counted area and do not grow. The die adds one row below the core
-(165.78 by 83.16 um) so that the bottom rail of each pin channel reaches
-a strap.
+A 2:1 core of 15,576 um2 is 176.5 by 88.2 um. On the site grid it is
+176.418 by 88.29 um (3,267 sites by 327 rows, 15,575.9 um2), on which the
+final revision starts at 54.0% and the base at 52.9%. The base is only
+1.1 points lower, not the four points stated, because the macros are
+more than two thirds of the counted area and do not grow. The die adds
+one row below the core (176.418 by 88.56 um) so that the bottom rail of
+each pin channel reaches a strap.
 
-The fourteen SRAMs fill 125.0 um of the row. Each mirrored pair shares a
-4.74 um pin channel, and pairs stand 1.08 um apart back to back. A channel
-must hold the hold buffers of two SRAMs (2 x 45 inputs x 5 BUFx2 of
-0.073 um2) at half density over the 42 um height, plus about 1 um for the
-pin escapes, which is 2.53 um.
+The sixteen SRAMs fill 142.9 um of the row. Each mirrored pair shares a
+3.11 um pin channel, pairs stand 1.08 um apart back to back, and the row
+keeps 0.54 um from each core edge. A channel must hold the hold buffers
+of two SRAMs (2 x 45 inputs x 5 BUFx2 of 0.073 um2) at half density over
+the 42 um height, plus about 1 um for the pin escapes, which is 2.56 um.
 
-At depth 16 the same rule gives about 176.4 by 88.2 um, with channels of
-3.1 um.
+At depth 14 the same rule gave 165.78 by 82.89 um with channels of
+4.74 um.
 
 4. Top outline
 ==============
 
 The four partitions stand in one column with channels of 10.26 um (38
-rows, so that each partition stays on the row grid), which is 363.4 um
-tall. The core adds about 4.5 um above and below, which gives 372.33 um
-(1,379 rows). Across, from west to east, the core holds the descriptor
-registers (10.8 um), the west column of record SRAMs (20.33 um), the
-record pipeline (27.0 um), the east column (20.33 um), the dispatch
-registers (20.4 um), the partitions (165.78 um) and the verdict band
-(14.04 um), 278.64 um in all. The core is therefore 278.64 by 372.33 um,
-against the first estimate of 290 by 390 um, and would grow to about 289
-by 393 um at depth 16.
+rows, so that each partition stays on the row grid), which is 385.0 um
+tall at depth 16. The core adds about 4.5 um above and below, which gives
+393.93 um (1,459 rows) over a die of 394.20 um. Across, from west to
+east, the core holds the descriptor registers (10.8 um), the west column
+of record SRAMs (20.33 um), the record pipeline (27.0 um), the east
+column (20.33 um), the dispatch registers (20.4 um), the partitions
+(176.418 um) and the verdict band (14.04 um), 289.32 um in all, which is
+289.278 um on the site grid (5,357 sites). At depth 14 the same sum gave
+278.64 by 372.33 um.

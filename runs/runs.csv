@@ -8,3 +8,12 @@ fc-02,flow_classifier,uncommitted,synth,,,,,,,parameter on the blackboxed partit
 fc-03,flow_classifier,uncommitted,floorplan,,,,,,,top M6 straps split by the partitions (PDN-0179)
 fc-04,flow_classifier,uncommitted,place,-1.103,-516.7,-0.930,,,70736,partition abstract from the placed database carries ~1 ns of unbuffered clock; ports meet; 2 unconstrained reset synchronizer inputs
 te-05,tree_engine,uncommitted,place,0.000,0.000,-0.008,,,7365,make ci-flow on 6 threads from the final scripts; same figures and picture as te-04; all checks pass
+te-06,tree_engine,uncommitted,place,-0.055,-23.003,-0.010,,,8354,depth 16; all misses scan_en to SE (flow-only requirement); stage path +0.056 ns
+te-07,tree_engine,uncommitted,cts,0.000,0.000,0.010,,,8484,tree and repair at depth 16; worst setup +0.022 ns (stage 0 to 1 through 3 hold buffers); placed +0.070 ns; 1449 hold buffers; abstract from 4_cts
+fc-05,flow_classifier,uncommitted,place,-0.116,-0.231,-0.016,,,78058,depth 16 on the te-07 abstract; only 2 scan_out chain links unbuffered after stitching; interfaces meet; 0 unconstrained endpoints
+te-08,tree_engine,uncommitted,cts,0.000,0.000,0.010,,,8484,identical to te-07: the multicycle on scan_en never reached the run because ORFS copies flow.sdc at synthesis and the stamp put it in the floorplan
+te-09,tree_engine,uncommitted,cts,0.000,0.000,0.010,,,8485,scan controls on 10-cycle multicycles in the flow SDC; placed +0.053 ns (stage 13-14); after tree +0.004 ns (scan_en into ring synchronizer SE) and stage 0-1 +0.023 ns; 1490 hold buffers; views rewritten
+fc-06,flow_classifier,uncommitted,place,-0.127,-0.246,-0.018,,,78059,views of te-09; repair_design after stitching left the chain links alone (abstract pins have no slew limit); 2 scan_out misses
+fc-07,flow_classifier,uncommitted,place,0.000,0.000,-0.018,,,78059,views of te-09; BUFx4 at each partition pin driving a top output; worst setup +0.046 ns (scan_out[6]); hold against ideal top clock; 0 unconstrained endpoints
+te-10,tree_engine,uncommitted,place,,,,,,,make ci-flow from an empty build folder on 8 threads: 8 min 41 s; 14643 cells at 52.9% as in te-09; all checks pass; timing not read
+te-g1,tree_engine,uncommitted,global route,-0.010,,,0,,,copy of the te-09 tree database; 0 overflow on M2 to M6; worst path scan_en to SE (flow only); stage path +0.011 ns

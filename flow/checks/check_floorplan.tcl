@@ -368,7 +368,25 @@ foreach inst $cells {
 check scan [expr { [llength $plain] == 0 }] \
   "[llength $flops] flops, [llength $plain] without scan [lrange $plain 0 2]"
 
-# A flop is stitched when its SI comes from another flop or a scan_in pin
+# A flop is stitched when its SI comes from another flop or a scan_in
+# pin. Placement buffers the scan_in ports and repair may buffer long
+# links, so buffers are followed back to their source.
+proc unbuffered_net { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set unstitched 0
 foreach inst $flops {
   set scan_in [$inst findITerm SI]
@@ -376,7 +394,7 @@ foreach inst $flops {
     incr unstitched
     continue
   }
-  set net [$scan_in getNet]
+  set net [unbuffered_net [$scan_in getNet]]
   set stitched 0
   foreach bterm [$net getBTerms] {
     if { [string match scan_in* [$bterm getName]] } {

@@ -74,6 +74,16 @@ set_input_delay  {*}$ring_clock -min 0    [get_ports {ring_in_valid ring_in_data
 set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_in_ready ring_out_*}]
 set_output_delay {*}$ring_clock -min 0    [get_ports {ring_in_ready ring_out_*}]
 
+# Reset pins
+# The asynchronous resets take an input delay on their own clock only so
+# that a clocked path reaches the first synchronizer stage. check_setup
+# counts an endpoint reached by an unclocked input as unconstrained, even
+# under the max delay below.
+set_input_delay  {*}$core_clock -max 400  [get_ports rst_n]
+set_input_delay  {*}$core_clock -min 0    [get_ports rst_n]
+set_input_delay  {*}$ring_clock -max 4000 [get_ports ring_rst_n]
+set_input_delay  {*}$ring_clock -min 0    [get_ports ring_rst_n]
+
 # Test, chains 0 to 7 core, chain 8 ring
 set core_test_inputs  [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
@@ -131,11 +141,13 @@ set core_held_words   [registers_matching {u_ring_stop[./]core_reply_(error|data
 
 # Reset pins
 # rst_n and ring_rst_n are asynchronous and reach only the first stage
-# of their reset_sync. That wire is bounded to one core cycle with no
+# of their reset_sync. That wire is bounded to one cycle of the
+# synchronizer's own clock, counted from the input delay above, with no
 # hold check.
+set ring_reset_bound 10000
 set_max_delay  -ignore_clock_latency -from [get_ports rst_n]      -to $core_reset_stage $crossing_bound
 set_false_path -hold                 -from [get_ports rst_n]
-set_max_delay  -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage $crossing_bound
+set_max_delay  -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_stage $ring_reset_bound
 set_false_path -hold                 -from [get_ports ring_rst_n]
 
 # Synchronizer inputs

@@ -41,3 +41,6 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.55
+
+# Scan stitching followed by repair of the chain links
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/flow_classifier/place_post.tcl

@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage $::env(TIMING_STAGE)
+load_design $stage.odb $stage.sdc
 estimate_parasitics -placement
 
-set report $::env(REPORTS_DIR)/3_timing.rpt
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 set fields {input_pin slew cap fanout}
 
 # Summary: setup at SS, hold at both corners
@@ -33,12 +34,26 @@ if { [llength $macros] } {
     -fields $fields -digits 1 -format full_clock_expanded >> $report
 }
 
-# Port paths of the top
+# Port paths
 if { $::env(DESIGN_NAME) == "flow_classifier" } {
-  puts "descriptor and verdict paths"
+  puts "descriptor, verdict and vector paths"
   report_checks -corner slow -from [get_ports desc_*] -fields $fields -digits 1
   report_checks -corner slow -to [get_ports desc_ready] -fields $fields -digits 1
   report_checks -corner slow -to [get_ports verdict_*] -fields $fields -digits 1
+  report_checks -corner slow -to [get_pins u_engine*/vector_*] -fields $fields -digits 1
+  report_checks -corner slow -from [get_pins u_engine*/vector_ready] -fields $fields -digits 1
+} else {
+  puts "vector and result paths"
+  report_checks -corner slow -from [get_ports vector_*] -fields $fields -digits 1
+  report_checks -corner slow -to [get_ports vector_ready] -fields $fields -digits 1
+  report_checks -corner slow -to [get_ports result_*] -fields $fields -digits 1
+}
+
+# Clock tree
+if { $stage != "3_place" } {
+  report_clock_skew -setup -digits 1
+  report_clock_skew -hold -digits 1
+  report_clock_latency -clocks clk -digits 1
 }
 
 # Vt mix
