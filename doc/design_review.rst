@@ -149,8 +149,9 @@ test belongs to the final revision stay open until that revision is built.
        176.418 by 88.56 um with 3.11 um channels at D = 16.
      - Floorplan run at the chosen depth, with the utilization, the channel
        widths and a global route without overflow.
-     - placed at 54% at D = 14 (te-04) and D = 16 (te-06), no global
-       route yet
+     - placed at 54% at D = 14 (te-04) and D = 16 (te-06, te-09); global
+       route of the partition at D = 16 without overflow (te-g1); no
+       detailed route yet
    * - DR-11
      - The IR budget used 1.5 mW for each 256x34 SRAM while the power check
        takes 2.82 mW from the Liberty and adds ``macro_mw`` to it. TT was
@@ -171,6 +172,9 @@ test belongs to the final revision stay open until that revision is built.
        compare is a log-depth tree since commit 51b56be.
      - Placement timing of the stage paths at SS in the first run through
        placement.
-     - met with 56.2 ps at D = 14 (te-04) and 55.8 ps at D = 16 (te-06),
-       wire and buffer 65 ps, ripple compare over budget. Tree compare not
-       yet placed, no clock tree
+     - met with 56.2 ps at D = 14 (te-04), 53.0 ps placed and 23.1 ps
+       after the clock tree at D = 16 (te-09), 11.1 ps at global route
+       (te-g1). Compare and select still take 554 ps, over the 270 ps
+       budget, because synthesis maps the tree compare into a chain again;
+       hold buffers on the address segment cost about 160 ps after the
+       tree

@@ -17,11 +17,61 @@ verdict merge and ring.
 
 ## Status
 
-STATUS_TEXT
+Milestone 1 is reached at commit d7afd2e: the full-size RTL at a tree
+depth of 16 passes its bench, coverage and mutants at the top, both levels
+are placed on their designed floorplans with no setup miss at SS, and the
+partition has its clock tree and timing views. The design is not signed
+off. Nothing is routed yet, so every layout, timing, equivalence and deck
+check of a whole `signoff run` is open, and each stands in
+`signoff/pending` with its reason.
+
+Closed:
+- specification, interface, integration notes and review table (`doc/`)
+- reference model, generated cases, self-checking bench with ten runs
+- RTL of both levels, scan ports, clock gates, synchronizers
+- constraints for `func` and `shift` at both levels
+- synthesis, scan replacement and stitching, floorplans, power grids and
+  placement of both levels; the partition's clock tree and abstract
+- CI: model tests, lock, design, bench, coverage, mutants, `--early` at
+  both levels, the partition's flow through placement with its check
+
+Open:
+- mutants at the partition level (21 of 30 caught, 26 needed)
+- gate-level simulation: the bench judged outputs before reset had acted
+- the top's clock tree, routing, fill and GDS at both levels
+- power and static IR drop, DRC and LVS
+- the scan shift simulation at depth 16 (it passed at depth 14)
+- the final revision (SEC-DED node words)
 
 ## Targets and results
 
-RESULTS_TABLE
+The table gives each target of the statement of work against the latest
+measured figure, with the run or commit that produced it. Figures at
+placement use estimated parasitics and are not sign-off figures.
+
+| Target | Specified | Measured | Source |
+|---|---|---|---|
+| core clock at SS, partition | 1.0 GHz | WNS 0 ps placed (worst +53 ps), +4 ps after tree and repair | te-09 |
+| core clock at SS, top | 1.0 GHz | WNS 0 ps placed (worst +46 ps) | fc-07 |
+| hold at FF, partition | 0 ps | +10 ps after tree and repair | te-09 |
+| descriptor input, `desc_ready` | 650 ps each | +232 ps, +136 ps slack placed | fc-07 |
+| verdict output | 450 ps | +158 ps slack placed | fc-07 |
+| trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench, CI at d7afd2e |
+| throughput | one verdict every two cycles | 500 per 1,000 cycles | bench, CI at d7afd2e |
+| tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
+| cells | about 102,000 | 77,646 (4 x 16,834 partition after tree, 10,310 top placed) | te-09, fc-07 |
+| SRAM macros | 4 per level plus 4 | 68 at depth 16 | `runs/cell_count.rst` |
+| partition outline | 2:1 at 54% | 176.4 x 88.6 um, 52.9% base, 54.0% final (estimate) | te-09, `runs/cell_count.rst` |
+| channels between partitions | at most 12 um | 10.26 um | fc-07 |
+| SLVT share | at most 35% | 0% at both levels | te-09, fc-07 |
+| full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top | te-09, fc-07 |
+| layers | M1 to M6, top M1 to M7 | set in the flow; nothing routed | |
+| static IR drop | 3% per rail | not run | |
+| coverage | 90% of lines and branches | 97.1% and 95.7% | CI at d7afd2e |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI at d7afd2e |
+| mutants, partition | 26 of 30, 14 of 20 | 21 of 30 | full run at a17c8b2 |
+
+Run records are in `runs/`, with their table in `runs/runs.csv`.
 
 ## Use
 
