@@ -111,7 +111,7 @@ package bench_model_pkg;
   longint parity_errors [ENGINES];
   longint format_errors [ENGINES];
   int     pointer;
-  int     walk_of_unset;
+  int     walk_of_unset = 0;
 
   function automatic void core_reset();
     for (int s = 0; s < SLOTS; s++) begin

@@ -41,6 +41,10 @@ module flow_classifier_tb;
   localparam int     A_FORMAT       = 16'h0012;
   localparam int     A_NODE_FLIP    = 16'h0020;
 
+  localparam int     LADDER_ABOVE   = 0;
+  localparam int     LADDER_BELOW   = 1;
+  localparam int     LADDER_EQUAL   = 2;
+
   // ----------------------------------------------------------------------
   // Clocks, resets and the design
   // ----------------------------------------------------------------------
@@ -144,7 +148,7 @@ module flow_classifier_tb;
   longint last_transfer_edge = -100;
   longint first_transfer_after_reset = -1;
   bit     in_burst           = 0;
-  int     spacing_seen [4];
+  int     spacing_seen [4] = '{default: 0};
 
   // Core reset window, from E1 to the first desc_ready after the sweep
   bit     core_blocked       = 1;
@@ -152,6 +156,10 @@ module flow_classifier_tb;
   longint core_release_edge  = -1;
   longint core_ready_edge    = -1;
   longint flush_edge         = -1;
+
+  // Outputs judged from the edges at which the first reset has acted
+  bit     ready_defined      = 0;
+  bit     verdict_defined    = 0;
 
   always @(negedge clk) begin
     logic [31:0] primary;
@@ -180,6 +188,7 @@ module flow_classifier_tb;
     end
 
     // Ready checks
+    if (clk_edge >= core_e1 + 1) ready_defined = 1;
     if (desc_ready && ready_before) fail("desc_ready high in two consecutive cycles");
     if (core_blocked && desc_ready) begin
       if (core_release_edge < 0) begin
@@ -193,7 +202,7 @@ module flow_classifier_tb;
         first_transfer_after_reset = -1;
       end
     end
-    ready_before = desc_ready;
+    ready_before = ready_defined && desc_ready;
 
     // Next offer, held until taken
     if (desc_queue.size() > 0 && (desc_valid || clk_edge + 1 >= last_transfer_edge + desc_queue[0].gap)) begin
@@ -226,7 +235,8 @@ module flow_classifier_tb;
       flush_edge = -1;
       bench_model_pkg::verdicts = 0;
     end
-    if (verdict_valid) begin
+    if (clk_edge >= core_e1 + 3) verdict_defined = 1;
+    if (verdict_defined && verdict_valid) begin
       if (core_blocked && core_e1 >= 0 && clk_edge >= core_e1 + 3) begin
         fail($sformatf("verdict_valid high at E1 + %0d", clk_edge - core_e1));
       end else if (expected.size() == 0) begin
@@ -296,7 +306,7 @@ module flow_classifier_tb;
   // ----------------------------------------------------------------------
 
   logic [79:0] ring_rx [$];
-  logic [79:0] rx_frame;
+  logic [79:0] rx_frame     = '0;
   int          rx_count     = 0;
   bit          ring_blocked = 1;
   longint      ring_r1      = 1;
@@ -492,7 +502,7 @@ module flow_classifier_tb;
   int          next_tag      = 1;
   bit          ring_stream   = 0;
   logic [47:0] ensemble [0:MAX_ENSEMBLE - 1];
-  int          ensemble_size;
+  int          ensemble_size = 0;
 
   // The steps and tests are methods of a class because Verilator inlines
   // every module task into its caller, and one process holding all tests
@@ -524,6 +534,17 @@ module flow_classifier_tb;
         bench_model_pkg::record_flip[address - A_REC_FLIP] = value[38:0];
       end
       if (stop > 0 && address == A_NODE_FLIP) bench_model_pkg::node_flip[stop - 1] = value[33:0];
+    endtask
+
+    // Skips a write that would leave every engine's word as it is
+    task automatic update_node(int level, int address, logic [26:0] fields);
+      bit same;
+      same = 1;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (!node_set[e][level][address] || node_flip[e] != '0
+            || node_word[e][level][address] !== stored_node(fields)) same = 0;
+      end
+      if (!same) write_node(level, address, fields);
     endtask
 
     task automatic write_node(int level, int address, logic [26:0] fields);
@@ -1212,6 +1233,145 @@ module flow_classifier_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Compare ladder
+    // ----------------------------------------------------------------------
+
+    // Threshold equal to the feature, or one bit above or below it. The
+    // search for that bit runs down from the preferred bit, so a stuck
+    // greater flag of that bit group or any above it turns the branch.
+    function automatic bit ladder_threshold(logic [15:0] value, int relation, int preferred_bit,
+                                            output logic [15:0] threshold);
+      int b;
+      threshold = value;
+      if (relation == LADDER_EQUAL) return 1;
+      for (int i = 0; i < 16; i++) begin
+        b = (preferred_bit + 16 - i) % 16;
+        if (relation == LADDER_BELOW && !value[b]) begin
+          threshold = value | (16'h1 << b);
+          return 0;
+        end
+        if (relation == LADDER_ABOVE && value[b]) begin
+          threshold = value & ~(16'h1 << b);
+          return 1;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Every tree compares a different feature at each level, so one vector
+    // passes each feature through the compare of every level. Trees 2p and
+    // 2p + 1 share their child pairs and take opposite branches, so a wrong
+    // branch carries a walk into the other tree's path and its final leaf.
+    // Even trees end with weight 7 for class 0, odd trees weight 6 for
+    // class 1, and any single crossing moves the margin.
+    task automatic load_compare_ladder(logic [127:0] values, int variant);
+      int          address [8];
+      int          feature;
+      int          relation;
+      int          free;
+      int          other;
+      bit          branch [8];
+      logic [15:0] threshold;
+      for (int t = 0; t < 8; t++) address[t] = t;
+      for (int level = 0; level < TREE_DEPTH - 1; level++) begin
+        for (int pair = 0; pair < 4; pair++) begin
+          free  = 2 * pair + level % 2;
+          other = free ^ 1;
+
+          feature  = (free + level) % 8;
+          relation = (level + feature + variant) % 3;
+          branch[free] = ladder_threshold(values[16 * feature +: 16], relation,
+                                          (relation == LADDER_BELOW) ? (3 * level + free + variant) % 8
+                                                                     : (3 * level + free + variant) % 16,
+                                          threshold);
+          update_node(level, address[free], {1'b0, 3'(feature), threshold, 7'(64 + pair)});
+
+          feature  = (other + level) % 8;
+          relation = branch[free] ? LADDER_BELOW : (((level + other + variant) % 2 == 1) ? LADDER_ABOVE : LADDER_EQUAL);
+          branch[other] = ladder_threshold(values[16 * feature +: 16], relation,
+                                           (relation == LADDER_BELOW) ? (3 * level + other + variant) % 8
+                                                                      : (3 * level + other + variant) % 16,
+                                           threshold);
+          update_node(level, address[other], {1'b0, 3'(feature), threshold, 7'(64 + pair)});
+
+          if (branch[free] == branch[other]) fail($sformatf("ladder trees %0d and %0d branch alike at level %0d", free, other, level));
+          address[free]  = 128 + 2 * pair + int'(branch[free]);
+          address[other] = 128 + 2 * pair + int'(branch[other]);
+        end
+      end
+      for (int t = 0; t < 8; t++) begin
+        update_node(TREE_DEPTH - 1, address[t], (t % 2 == 0) ? 27'h400_0007 : 27'h400_0030);
+      end
+    endtask
+
+    // Opens one flow in each of four slots with the same packets, so the
+    // four triggers carry one vector to the four engines in turn
+    task automatic ladder_vectors(int first_slot, int variant, int protocol, int src_port, int dst_port,
+                                  int lengths [4], int times [4]);
+      logic [111:0] trigger;
+      for (int s = 0; s < ENGINES; s++) begin
+        for (int i = 0; i < 3; i++) begin
+          push(make_descriptor(first_slot + s, i == 0, protocol, src_port, dst_port, lengths[i], times[i], next_tag), 2);
+          next_tag = (next_tag + 1) & 16'hFFFF;
+        end
+      end
+      wait_descriptors();
+      trigger = make_descriptor(first_slot, 0, protocol, src_port, dst_port, lengths[3], times[3], 0);
+      load_compare_ladder(predicted_values(trigger), variant);
+      for (int s = 0; s < ENGINES; s++) begin
+        push(make_descriptor(first_slot + s, 0, protocol, src_port, dst_port, lengths[3], times[3], next_tag), 2);
+        next_tag = (next_tag + 1) & 16'hFFFF;
+      end
+      wait_verdicts();
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Class sum ties
+    // ----------------------------------------------------------------------
+
+    // Tree 0 gives weight 7 to the class named by the source port (0 to 7).
+    // Tree 1 gives weight 7 to the class named by the destination port
+    // (0 to 7), or weight 6 to that port less 8 (8 to D - 1). Each chain
+    // node sends port values at or above its level plus one further down.
+    // The other trees add 1 to every class, which lifts the runner-up
+    // above 8 and sets bit 3 of its sum.
+    task automatic load_class_chains();
+      update_node(0, 0, {1'b0, 3'd1, 16'd1, 7'd64});
+      for (int level = 1; level < 8; level++) begin
+        update_node(level, 128, 27'h400_0000 | (27'd7 << (3 * (level - 1))));
+        if (level < 7) update_node(level, 129, {1'b0, 3'd1, 16'(level + 1), 7'd64});
+        else update_node(level, 129, 27'h400_0000 | (27'd7 << 21));
+      end
+      update_node(0, 1, {1'b0, 3'd2, 16'd1, 7'd65});
+      for (int level = 1; level < TREE_DEPTH; level++) begin
+        update_node(level, 130, 27'h400_0000 | (27'(class_weight(level - 1)) << (3 * ((level - 1) % 8))));
+        if (level < TREE_DEPTH - 1) update_node(level, 131, {1'b0, 3'd2, 16'(level + 1), 7'd65});
+        else update_node(level, 131, 27'h400_0000 | (27'(class_weight(level)) << (3 * (level % 8))));
+      end
+      for (int t = 2; t < 8; t++) update_node(0, t, 27'h400_0000 | 27'h24_9249);
+    endtask
+
+    function automatic int class_weight(int port);
+      return (port < 8) ? 7 : 6;
+    endfunction
+
+    task automatic class_ties(int first_slot);
+      int slot;
+      load_class_chains();
+      slot = first_slot;
+      for (int source = 0; source < 8; source++) begin
+        for (int destination = 0; destination < TREE_DEPTH; destination++) begin
+          for (int i = 0; i < 4; i++) begin
+            push(packet(slot, i == 0, 6, source, destination, next_tag), 2);
+            next_tag = (next_tag + 1) & 16'hFFFF;
+          end
+          slot++;
+        end
+        wait_verdicts();
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
     // node_errors
     // ----------------------------------------------------------------------
 
@@ -1286,6 +1446,141 @@ module flow_classifier_tb;
         format_errors[e] = 0;
         check_engine_counters(e, $sformatf("engine %0d after FORMAT_ERRORS clear", e));
       end
+
+      // Every compare of every level, equal and one bit off
+      ladder_vectors(1640, 0, 8'hA5, 16'h5A3C, 16'hC3E1, '{1000, 300, 1400, 64}, '{16'h1000, 16'h1234, 16'h2345, 16'h3001});
+      ladder_vectors(1650, 1, 8'h3B, 16'hE817, 16'h0F4C, '{77, 1517, 260, 999}, '{16'hF000, 16'hF0F0, 16'h0321, 16'h0555});
+
+      // Ties and near ties between every pair of classes
+      class_ties(1660);
+      check_counters("node_errors end");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Repeats and neighbours
+    // ----------------------------------------------------------------------
+
+    function automatic bit frame_tag_of(logic [79:0] frame);
+      return frame[70];
+    endfunction
+
+    // Sends a frame until the stop has answered it, changing the data bytes
+    // at each repeat, which a REG_READ must ignore
+    task automatic read_with_changing_data(logic [79:0] frame, logic [39:0] value, string what);
+      logic [79:0] sent;
+      logic [79:0] answer;
+      bit          received;
+      int          tries;
+      sent = frame;
+      @(negedge ring_clk);
+      ring_send(sent);
+      ring_receive(answer, received);
+      if (received) check_answer(sent, answer, ST_BUSY, 0, '0, {what, ", first pass"});
+      tries = 0;
+      do begin
+        repeat (4) @(negedge ring_clk);
+        sent[47:8] = {sent[46:8], ~sent[47]} ^ 40'h00_0000_0101;
+        ring_send(sent);
+        ring_receive(answer, received);
+        tries++;
+      end while (received && frame_status(answer) == ST_BUSY && tries < 12);
+      if (received) check_answer(sent, answer, ST_DONE, 1, value, what);
+      ring_tag = ~frame_tag_of(frame);
+    endtask
+
+    // A frame with the held command's tag and address but other data is a
+    // new write, answered BUSY first
+    task automatic write_with_changed_data(int stop, int address, logic [39:0] first_value,
+                                           logic [39:0] second_value, string what);
+      logic [79:0] first;
+      logic [79:0] second;
+      logic [79:0] answer;
+      bit          received;
+      int          tries;
+      first  = make_frame(stop, 0, REG_WRITE, address, first_value);
+      second = make_frame(stop, 0, REG_WRITE, address, second_value);
+      ring_expect_frame(first, ST_DONE, 0, '0, {what, ", first write"});
+      @(negedge ring_clk);
+      ring_send(second);
+      ring_receive(answer, received);
+      if (received) check_answer(second, answer, ST_BUSY, 0, '0, {what, ", second write"});
+      tries = 0;
+      while (received && frame_status(answer) == ST_BUSY && tries < 12) begin
+        repeat (4) @(negedge ring_clk);
+        ring_send(second);
+        ring_receive(answer, received);
+        tries++;
+      end
+      if (received) check_answer(second, answer, ST_DONE, 0, '0, {what, ", second write repeated"});
+      ring_tag = ~frame_tag_of(second);
+    endtask
+
+    task automatic test_ring_repeats();
+      logic [79:0] frame;
+      logic [79:0] answer;
+      bit          received;
+      int          address;
+      logic [39:0] value;
+
+      // REG_READ repeats with other data bytes still return the register
+      for (int stop = 0; stop <= 4; stop++) begin
+        frame = make_frame(stop, 0, REG_READ, A_ID, 40'h5A5A5A5A5A);
+        read_with_changing_data(frame, (stop == 0) ? top_id() : engine_id(), $sformatf("stop %0d ID read, data changed", stop));
+      end
+
+      // A read with the tag, address and data of the write just completed
+      for (int stop = 0; stop <= 4; stop++) begin
+        address = (stop == 0) ? A_REC_FLIP + 1 : A_NODE_FLIP;
+        value   = 40'h1_2345_6789 + 40'(stop);
+        frame   = make_frame(stop, 0, REG_WRITE, address, value);
+        ring_expect_frame(frame, ST_DONE, 0, '0, $sformatf("stop %0d write before a read with its tag", stop));
+        if (stop == 0) record_flip[1] = value[38:0];
+        else node_flip[stop - 1] = value[33:0];
+        frame[67:64] = 4'(REG_READ);
+        read_with_changing_data(frame, value, $sformatf("stop %0d read with the write's tag", stop));
+      end
+
+      // REG_WRITE with other data executes again
+      for (int e = 0; e < ENGINES; e++) begin
+        write_with_changed_data(e + 1, A_NODE_FLIP, 40'h1_0000_0001, 40'h2_0F0F_0F0F, $sformatf("engine %0d NODE_FLIP", e));
+        node_flip[e] = 34'h2_0F0F_0F0F;
+      end
+      write_with_changed_data(0, A_REC_FLIP + 2, 40'h11_0000_0011, 40'h22_F0F0_0022, "REC_FLIP2");
+      record_flip[2] = 39'h22_F0F0_0022;
+      check_flip_registers("data changed in a repeat");
+
+      // Counter writes leave the masks alone
+      for (int e = 0; e < ENGINES; e++) begin
+        write_register(e + 1, A_VECTORS, 40'h15_5555_5555, "clear VECTORS with data");
+        vectors[e] = 0;
+        write_register(e + 1, A_PARITY, 40'h2A_AAAA_AAAA, "clear PARITY_ERRORS with data");
+        parity_errors[e] = 0;
+        write_register(e + 1, A_FORMAT, 40'h0, "clear FORMAT_ERRORS with zero");
+        format_errors[e] = 0;
+      end
+      write_register(0, A_CORRECTED, 40'h55_5555_5555, "clear REC_CORRECTED with data");
+      rec_corrected = 0;
+      write_register(0, A_UNCORRECT, 40'h0, "clear REC_UNCORRECTABLE with zero");
+      rec_uncorrectable = 0;
+      check_flip_registers("after neighbouring writes");
+      for (int e = 0; e < ENGINES; e++) write_register(e + 1, A_NODE_FLIP, '0, "NODE_FLIP clear");
+      write_register(0, A_REC_FLIP + 1, '0, "REC_FLIP1 clear");
+      write_register(0, A_REC_FLIP + 2, '0, "REC_FLIP2 clear");
+      for (int e = 0; e < ENGINES; e++) begin
+        write_register(e + 1, A_FORMAT, 40'h3_FFFF_FFFF, "clear FORMAT_ERRORS with ones");
+      end
+      check_flip_registers("after counter writes with ones");
+
+      // A broadcast REG_READ stays an error when repeated
+      frame = make_frame(0, 1, REG_READ, A_ID, 40'h123456789A);
+      @(negedge ring_clk);
+      for (int i = 0; i < 4; i++) begin
+        ring_send(frame);
+        ring_receive(answer, received);
+        if (received) check_answer(frame, answer, ST_ERROR, 0, '0, $sformatf("broadcast REG_READ, pass %0d", i));
+        repeat (12) @(negedge ring_clk);
+      end
+      ring_tag = ~ring_tag;
     endtask
 
     // ----------------------------------------------------------------------
@@ -1401,6 +1696,7 @@ module flow_classifier_tb;
       write_node(0, 0, root0);
       for (int i = 0; i < 8; i++) push_packets(1740 + i, 1, 4, 2);
       wait_verdicts();
+      test_ring_repeats();
       check_counters("registers end");
     endtask
 
