@@ -17,8 +17,8 @@ verdict merge and ring.
 
 ## Status
 
-Milestone 1 is reached at commit d7afd2e: the full-size RTL at a tree
-depth of 16 passes its bench, coverage and mutants at the top, both levels
+Milestone 1 is reached: the full-size RTL at a tree depth of 16 passes
+its bench, coverage and mutants at both levels, both levels
 are placed on their designed floorplans with no setup miss at SS, and the
 partition has its clock tree and timing views. The design is not signed
 off. Nothing is routed yet, so every layout, timing, equivalence and deck
@@ -36,8 +36,8 @@ Closed:
   both levels, the partition's flow through placement with its check
 
 Open:
-- mutants at the partition level (21 of 30 caught, 26 needed)
-- gate-level simulation: the bench judged outputs before reset had acted
+- gate-level simulation of the final netlists (the synthesized netlists
+  pass from random starts)
 - the top's clock tree, routing, fill and GDS at both levels
 - power and static IR drop, DRC and LVS
 - the scan shift simulation at depth 16 (it passed at depth 14)
@@ -67,9 +67,10 @@ placement use estimated parasitics and are not sign-off figures.
 | full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top | te-09, fc-07 |
 | layers | M1 to M6, top M1 to M7 | set in the flow; nothing routed | |
 | static IR drop | 3% per rail | not run | |
-| coverage | 90% of lines and branches | 97.1% and 95.7% | CI at d7afd2e |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI at d7afd2e |
-| mutants, partition | 26 of 30, 14 of 20 | 21 of 30 | full run at a17c8b2 |
+| coverage | 90% of lines and branches | 97.2% and 95.8% | signoff, bench of 1112995 |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | signoff, bench of 1112995 |
+| mutants, partition | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | signoff, bench of 1112995 |
+| gate-level runs, synthesized netlists | every run, random and all-ones starts | 10 of 10 at each level | signoff, bench of 1112995 |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
