@@ -681,8 +681,8 @@ core and die width, 5,357 sites                    289.278
 
 The top is therefore 289.3 by 394.2 um, against the plan's first estimate
 of 290 by 390 um. The record SRAM block fits beside the partition column
-with 60 um to spare. The top has been placed only at D = 14 (run fc-04),
-on a core of 278.64 by 372.33 um.
+with 60 um to spare. The top was placed at D = 14 on a core of 278.64 by
+372.33 um (run fc-04), and at D = 16 on this outline (run fc-07).
 
 The top's pins are placed by side as listed below.
 
@@ -789,11 +789,13 @@ The path met with 56.2 ps to spare, but compare and select took 554 ps
 where 270 were budgeted, because synthesis had mapped each compare to an
 11-cell ripple chain. The compare has since been rewritten as a log-depth
 tree (section 3.3, commit 51b56be), which has been checked in simulation
-but not yet synthesized or placed, so its delay is not measured. The te-04
-figure holds uncertainty only, because the clock tree was not built, so the
-56.2 ps are the margin left for the skew between neighbouring SRAMs. The
-stage path at D = 16 was placed in run te-06, still with the ripple
-compare, and met with 55.8 ps to spare (level 5 to 6).
+and placed at D = 16 in run te-09. Synthesis maps the tree into a chain of
+15 cells again, so compare and select still take 554 ps. The stage path met
+with 53.0 ps to spare at placement (level 13 to 14) and with 23.1 ps after
+the clock tree and hold repair (level 0 to 1), where five hold buffers on
+the address segment cost about 160 ps. At global route (run te-g1) it met
+with 11.1 ps. Moving the hold delay to the node loader's side of the shared
+address segment is the next step.
 
 9.2 Port budgets of the top
 ---------------------------
@@ -823,11 +825,11 @@ of the clock period each way, and in ``shift`` every port has 40% of the 10
 ns period (4 ns). The constraints drive every input from a BUFx4_ASAP7_75t_R
 and load every output with 5 fF.
 
-At placement of the top at D = 14 (run fc-04), the descriptor inputs met
-their budget with 257.9 ps to spare, ``desc_ready`` with 58.8 ps and
-``verdict_valid`` with 345.1 ps. Paths into and out of the partitions were
-not judged there, because the partition abstract carried about 1 ns of
-unbuffered clock insertion.
+At placement of the top at D = 16 (run fc-07, on the partition's views
+from its clock tree), the descriptor inputs met their budget with 232.1 ps
+to spare, ``desc_ready`` with 136.0 ps and ``verdict_valid`` with 158.3 ps.
+The dispatch register reached the partitions' vector pins with 428.2 ps to
+spare. The top's own clock tree is not built yet.
 
 9.3 Port budgets of the partition
 ---------------------------------
@@ -907,15 +909,15 @@ Figure                              D      Source
 cell and flop counts                12 to  first synthesis, RTL of commit
                                     16     d2b6b9a (runs/cell_count.rst)
 partition placement, stage path     14     run te-04
-partition placement, stage path     16     run te-06, ripple compare
-top placement, top port slacks      14     run fc-04
-scan chains, partition shift        14     runs/scan.rst
+partition placement, stage path     16     run te-09, tree compare
+partition clock tree, hold repair   16     run te-09
+partition global route              16     run te-g1
+top placement, top port slacks      16     run fc-07
+scan chains, partition shift        16     runs/scan.rst
 outline of the top at D = 16        16     derived in section 7.4
 ==================================  =====  ==================================
 
-Not yet measured are the top's floorplan and placement at D = 16, any
-global or detailed route, clock trees and hold repair, the timing of the tree
-compare, the top's timing through the partitions, the top's shift
-simulation, and every power and IR figure. The figures that rest on the
+Not yet measured are the top's clock tree, the top's global route, every
+detailed route, extracted timing, and every power and IR figure. The figures that rest on the
 SRAMs' typical-only abstract (SRAM timing, SRAM power, the stage budget)
 stay estimates after they are measured.

@@ -84,12 +84,16 @@ the bit expected at its listed position at eight successive edges, and
 each ``scan_out`` with the pattern delayed by its chain's length. The
 results are given below.
 
-===============  ======  ======  ============  ============
-Level            Chains  Result  Shift cycles  Run time
-===============  ======  ======  ============  ============
-tree_engine      3       PASS    2,840         171 s
-flow_classifier  9       PASS    3,452         1,015 s
-===============  ======  ======  ============  ============
+=================  ======  ======  ============  ============
+Level              Chains  Result  Shift cycles  Run time
+=================  ======  ======  ============  ============
+tree_engine, D 14  3       PASS    2,840         171 s
+flow_classifier    9       PASS    3,452         1,015 s
+tree_engine, D 16  3       PASS    3,190         314 s
+=================  ======  ======  ============  ============
+
+At depth 16 the partition of run te-09 was checked from a netlist written
+from its placed database. Its chains hold 1,594, 1,595 and 186 flops.
 
 Compilation takes 4 s and 18 s. The top simulates its four partitions
 from the partition's stitched netlist, about 100,000 cells in one Icarus

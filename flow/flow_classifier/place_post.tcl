@@ -8,7 +8,8 @@ source $::env(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # At the top the chains run from the partitions' west pins to the scan
 # pins on the south edge. The abstract's output pins carry no slew limit,
 # so repair_design leaves those long links alone, and each gets a buffer
-# at its partition pin here.
+# at its partition pin here. The port keeps its own net, because a net
+# named like a port but cut from it is written out as that port.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach port [$block getBTerms] {
@@ -20,13 +21,13 @@ foreach port [$block getBTerms] {
     if { ![$driver isOutputSignal] || ![[[$driver getInst] getMaster] isBlock] } {
       continue
     }
-    set name   [string map {[ _ ] {}} [$port getName]]_link
-    set buffer [odb::dbInst_create $block $master $name]
-    set link   [odb::dbNet_create $block $name]
-    $port disconnect
-    $port connect $link
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $link
+    set name   [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set link   [odb::dbNet_create $block ${name}_link]
+    $driver disconnect
+    $driver connect $link
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $net
     set box [$driver getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED

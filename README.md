@@ -40,7 +40,8 @@ Open:
   pass from random starts)
 - the top's clock tree, routing, fill and GDS at both levels
 - power and static IR drop, DRC and LVS
-- the scan shift simulation at depth 16 (it passed at depth 14)
+- the scan shift simulation of the top at depth 16 (the partition passed
+  at depth 16, the top at depth 14)
 - the final revision (SEC-DED node words)
 
 ## Targets and results
