@@ -151,7 +151,8 @@ test belongs to the final revision stay open until that revision is built.
        widths and a global route without overflow.
      - placed at 54% at D = 14 (te-04) and D = 16 (te-06, te-09); global
        route of the partition at D = 16 without overflow (te-g1); no
-       detailed route yet
+       detailed route yet. A synthesized decoder stage puts the final
+       revision at 57% in this outline (te-e1), so the outline is open
    * - DR-11
      - The IR budget used 1.5 mW for each 256x34 SRAM while the power check
        takes 2.82 mW from the Liberty and adds ``macro_mw`` to it. TT was

@@ -96,6 +96,38 @@ the 42 um height, plus about 1 um for the pin escapes, which is 2.56 um.
 At depth 14 the same rule gave 165.78 by 82.89 um with channels of
 4.74 um.
 
+3.1 Final revision from a synthesized decoder
+---------------------------------------------
+
+After the outline was set, one stage's (34,27) SEC-DED decoder was
+synthesized alone (run te-e1: Yosys and ABC on the SS RVT libraries, a
+scratch module under ``build/`` that is not part of the design): an
+extended Hamming code with the checks at the power-of-two positions of
+33 and an overall parity, giving the syndrome, the 27 corrected bits and
+the single and double error flags. It maps to 145 cells and 17.6 um2. The
+other additions of the final revision are estimated from their register
+counts at the area of SDFHx1 (0.3645 um2), as listed below.
+
+==============================================  =====  ==========
+Addition                                        Flops  um2
+==============================================  =====  ==========
+16 decoders, one per stage                      none   281
+raw word and syndrome beside each stage         640    233
+replay store, two entries (features, tag,
+address or weights, level)                      340    124
+held sums of waiting vectors, write-back token  60     22
+total, estimate                                 1,040  660
+==============================================  =====  ==========
+
+The estimate is 30% of the base's 2,231 um2 of cells, not the 8% taken
+above, because the partition synthesized to far fewer cells than planned
+while the decoders and registers scale with the depth. With it the final
+revision would start at 57.0% in the present outline, and a 54% start
+would need a core of 16,440 um2 (about 181.3 by 90.7 um), on which the
+base would start at 50.0%, four points lower as the statement of work
+expects. The outline stays as placed for this milestone, and its resizing
+before the outline is frozen is an open item.
+
 4. Top outline
 ==============
 

@@ -36,6 +36,9 @@ Closed:
   both levels, the partition's flow through placement with its check
 
 Open:
+- the partition outline: the final revision's estimate from a synthesized
+  SEC-DED decoder (te-e1) gives 57% in the present outline, so the outline
+  is to be resized to about 181.3 by 90.7 um before it is frozen
 - gate-level simulation of the final netlists (the synthesized netlists
   pass from random starts)
 - the top's clock tree, routing, fill and GDS at both levels
@@ -62,7 +65,7 @@ placement use estimated parasitics and are not sign-off figures.
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
 | cells | about 102,000 | 77,646 (4 x 16,834 partition after tree, 10,310 top placed) | te-09, fc-07 |
 | SRAM macros | 4 per level plus 4 | 68 at depth 16 | `runs/cell_count.rst` |
-| partition outline | 2:1 at 54% | 176.4 x 88.6 um, 52.9% base, 54.0% final (estimate) | te-09, `runs/cell_count.rst` |
+| partition outline | 2:1 at 54% for the final revision | 176.4 x 88.6 um, 52.9% base; final revision 57.0% by a synthesized-decoder estimate (54% needs about 181.3 x 90.7 um) | te-09, te-e1 |
 | channels between partitions | at most 12 um | 10.26 um | fc-07 |
 | SLVT share | at most 35% | 0% at both levels | te-09, fc-07 |
 | full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top | te-09, fc-07 |
