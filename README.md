@@ -56,19 +56,19 @@ placement use estimated parasitics and are not sign-off figures.
 | Target | Specified | Measured | Source |
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz | WNS 0 ps placed (worst +53 ps), +4 ps after tree and repair | te-09 |
-| core clock at SS, top | 1.0 GHz | WNS 0 ps placed (worst +46 ps) | fc-07 |
+| core clock at SS, top | 1.0 GHz | WNS 0 ps placed (worst +34 ps) | fc-08 |
 | hold at FF, partition | 0 ps | +10 ps after tree and repair | te-09 |
-| descriptor input, `desc_ready` | 650 ps each | +232 ps, +136 ps slack placed | fc-07 |
-| verdict output | 450 ps | +158 ps slack placed | fc-07 |
+| descriptor input, `desc_ready` | 650 ps each | +233 ps, +99 ps slack placed | fc-08 |
+| verdict output | 450 ps | +310 ps slack placed | fc-08 |
 | trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench, CI at d7afd2e |
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench, CI at d7afd2e |
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
 | cells | about 102,000 | 77,646 (4 x 16,834 partition after tree, 10,310 top placed) | te-09, fc-07 |
 | SRAM macros | 4 per level plus 4 | 68 at depth 16 | `runs/cell_count.rst` |
 | partition outline | 2:1 at 54% for the final revision | 176.4 x 88.6 um, 52.9% base; final revision 57.0% by a synthesized-decoder estimate (54% needs about 181.3 x 90.7 um) | te-09, te-e1 |
-| channels between partitions | at most 12 um | 10.26 um | fc-07 |
-| SLVT share | at most 35% | 0% at both levels | te-09, fc-07 |
-| full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top | te-09, fc-07 |
+| channels between partitions | at most 12 um | 10.22 to 10.27 um | fc-08 |
+| SLVT share | at most 35% | 0% at both levels | te-09, fc-08 |
+| full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top; partition shift simulation passes at depth 16 | te-09, fc-08, `runs/scan.rst` |
 | layers | M1 to M6, top M1 to M7 | set in the flow; nothing routed | |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% of lines and branches | 97.2% and 95.8% | signoff, bench of 1112995 |
