@@ -125,7 +125,7 @@ while the decoders and registers scale with the depth. With it the final
 revision would start at 57.0% in the present outline, and a 54% start
 would need a core of 16,440 um2 (about 181.3 by 90.7 um), on which the
 base would start at 50.0%, four points lower as the statement of work
-expects. The outline stays as placed for this milestone, and its resizing
+expects. The outline stays as placed for now, and its resizing
 before the outline is frozen is an open item.
 
 4. Top outline

@@ -17,10 +17,10 @@ verdict merge and ring.
 
 ## Status
 
-Milestone 1 is reached: the full-size RTL at a tree depth of 16 passes
-its bench, coverage and mutants at both levels, both levels
-are placed on their designed floorplans with no setup miss at SS, and the
-partition has its clock tree and timing views. The design is not signed
+The full-size RTL at a tree depth of 16 passes its bench, coverage and
+mutants at both levels. Both levels are placed on their designed
+floorplans with no setup miss at SS, and the partition has its clock tree
+and timing views. The design is not signed
 off. Nothing is routed yet, so every layout, timing, equivalence and deck
 check of a whole `signoff run` is open, and each stands in
 `signoff/pending` with its reason.
@@ -45,13 +45,18 @@ Open:
 - power and static IR drop, DRC and LVS
 - the scan shift simulation of the top at depth 16 (the partition passed
   at depth 16, the top at depth 14)
+- flat timing across the hierarchy, `make signoff`, and the RTL freeze
 - the final revision (SEC-DED node words)
 
 ## Targets and results
 
 The table gives each target of the statement of work against the latest
 measured figure, with the run or commit that produced it. Figures at
-placement use estimated parasitics and are not sign-off figures.
+placement use estimated parasitics and are not sign-off figures. Runs
+te-09 and te-g1 used the partition's RTL and flow as committed in d7afd2e,
+fc-08 the flow of c19c4cf with the RTL of d15f7ec, and the bench, coverage,
+mutant and gate-level figures the bench of 1112995 on the same RTL; the
+commits after those change no RTL.
 
 | Target | Specified | Measured | Source |
 |---|---|---|---|
