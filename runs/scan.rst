@@ -90,10 +90,14 @@ Level              Chains  Result  Shift cycles  Run time
 tree_engine, D 14  3       PASS    2,840         171 s
 flow_classifier    9       PASS    3,452         1,015 s
 tree_engine, D 16  3       PASS    3,190         314 s
+flow_classifier,   9       PASS    3,802         1,320 s
+D 16
 =================  ======  ======  ============  ============
 
-At depth 16 the partition of run te-09 was checked from a netlist written
-from its placed database. Its chains hold 1,594, 1,595 and 186 flops.
+At depth 16 the partition of run te-09 and the top of run fc-08 were
+checked from netlists written from their placed databases. The
+partition's chains hold 1,594, 1,595 and 186 flops, and the top's core
+chains 1,899 to 1,901 flops each, with the ring chain at 957.
 
 Compilation takes 4 s and 18 s. The top simulates its four partitions
 from the partition's stitched netlist, about 100,000 cells in one Icarus

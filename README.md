@@ -43,8 +43,6 @@ Open:
   pass from random starts)
 - the top's clock tree, routing, fill and GDS at both levels
 - power and static IR drop, DRC and LVS
-- the scan shift simulation of the top at depth 16 (the partition passed
-  at depth 16, the top at depth 14)
 - flat timing across the hierarchy, `make signoff`, and the RTL freeze
 - the final revision (SEC-DED node words)
 
@@ -73,7 +71,7 @@ commits after those change no RTL.
 | partition outline | 2:1 at 54% for the final revision | 176.4 x 88.6 um, 52.9% base; final revision 57.0% by a synthesized-decoder estimate (54% needs about 181.3 x 90.7 um) | te-09, te-e1 |
 | channels between partitions | at most 12 um | 10.22 to 10.27 um | fc-08 |
 | SLVT share | at most 35% | 0% at both levels | te-09, fc-08 |
-| full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top; partition shift simulation passes at depth 16 | te-09, fc-08, `runs/scan.rst` |
+| full scan | every flop | every flop on a chain, 3 chains per partition, 9 at the top; shift simulation passes every chain of both levels at depth 16 | te-09, fc-08, `runs/scan.rst` |
 | layers | M1 to M6, top M1 to M7 | set in the flow; nothing routed | |
 | static IR drop | 3% per rail | not run | |
 | coverage | 90% of lines and branches | 97.2% and 95.8% | signoff, bench of 1112995 |
