@@ -28,6 +28,16 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load         5                                  [all_outputs]
 
+# The partitions' timing views are written from an SDC without driving
+# cells, so their setup and hold checks hold for a sharp edge at the pin,
+# and a view carries no slew limit of its own. A slow edge at a partition
+# pin delays the first cell inside by more than the view tells: in run
+# ms-1 a 390 um scan link reached u_engine3/scan_in[0] at 584 ps, and flat
+# timing read that path 229 ps worse than the views did. The kit's cells
+# take at most 320 ps, and the same limit is set on the whole design so
+# that it also binds at every partition pin.
+set_max_transition 320 [current_design]
+
 # ======================================================================
 # Derates
 # ======================================================================
