@@ -378,6 +378,33 @@ handoff: $(BUILD)/tree_engine/stamp/views.done $(BUILD)/flow_classifier/stamp/fi
 	ls -l $(HANDOFF)/*
 
 # ----------------------------------------------------------------------
+# Counter saturation of the final revision
+# ----------------------------------------------------------------------
+
+# The final revision's bench inside a wrapper that deposits counter values
+# near the limit. The sign-off bench may not reach into the design, so this
+# run is built and judged here, with the sign-off bench's Verilator options.
+SATURATION_OUT = $(CURDIR)/build/final_saturation
+SATURATION_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design_final.json'))['files']))")
+SATURATION_TB  = $(SRAM_MODELS) tb/final/bench_final_pkg.sv tb/final/flow_classifier_final_tb.sv \
+                 tb/final/saturation/flow_classifier_saturation_tb.sv
+
+.PHONY: final-saturation
+final-saturation:
+	mkdir -p $(SATURATION_OUT)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SATURATION_OUT)/obj -o bench \
+	  --top-module flow_classifier_saturation_tb -Itb/models -Itb/final -Irtl/final -Irtl \
+	  $(SATURATION_RTL) $(SATURATION_TB) > $(SATURATION_OUT)/build.log 2>&1
+	$(SATURATION_OUT)/obj/bench +verilator+seed+1 +test=saturation +period_ns=1 \
+	  > $(SATURATION_OUT)/run.log 2>&1
+	grep -v "^- " $(SATURATION_OUT)/run.log | tail -3
+	! grep -q "BENCH FAIL\|^ERROR\|%Error" $(SATURATION_OUT)/run.log
+	test "$$(grep -v '^- ' $(SATURATION_OUT)/run.log | tail -1)" = "BENCH PASS"
+
+# ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
@@ -411,7 +438,7 @@ signoff:
 
 SIGNOFF_OUT = $(CURDIR)/build/signoff
 
-ci: ci-model ci-signoff ci-flow ci-early
+ci: ci-model ci-signoff final-saturation ci-flow ci-early
 
 # Model tests
 ci-model:

@@ -46,6 +46,11 @@ module flow_classifier_final_tb;
 
   localparam int     STALE_FLOWS    = 180;
 
+  localparam int     ENGINE_PRELOAD = 16'hFEF0;
+  localparam int     RECORD_PRELOAD = 16'hFFF8;
+  localparam int     PAST_LIMIT     = 16;
+  localparam int     CHAIN_NODE     = 27'h000007F;
+
   localparam int     LADDER_ABOVE   = 0;
   localparam int     LADDER_BELOW   = 1;
   localparam int     LADDER_EQUAL   = 2;
@@ -673,6 +678,19 @@ module flow_classifier_final_tb;
   logic [47:0] ensemble [0:MAX_ENSEMBLE - 1];
   int          ensemble_size = 0;
   bit          slot_opened [SLOTS];
+
+  // ----------------------------------------------------------------------
+  // Counter preload
+  // ----------------------------------------------------------------------
+
+  // Only flow_classifier_saturation_tb answers a request, by a deposit into
+  // the counter that stop and address name. This bench alone never
+  // answers, so the saturation run fails in it.
+  int          preload_stop     = 0;
+  int          preload_address  = 0;
+  logic [15:0] preload_value    = '0;
+  int          preload_requests = 0;
+  int          preload_answers  = 0;
 
   // The steps and tests are methods of a class because Verilator inlines
   // every module task into its caller, and one process holding all tests
@@ -2801,6 +2819,182 @@ module flow_classifier_final_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // saturation
+    // ----------------------------------------------------------------------
+
+    // The 16-bit counters: both record counters of the top, then
+    // NODE_CORRECTED, NODE_UNCORRECTABLE and FORMAT_ERRORS of each engine
+    function automatic int counter_stop(int i);
+      return (i < 2) ? 0 : 1 + (i - 2) / 3;
+    endfunction
+
+    function automatic int counter_address(int i);
+      int engine_addresses [3] = '{A_NODE_CORR, A_NODE_UNCORR, A_FORMAT};
+      if (i < 2) return (i == 0) ? A_CORRECTED : A_UNCORRECT;
+      return engine_addresses[(i - 2) % 3];
+    endfunction
+
+    function automatic string counter_name(int i);
+      string engine_names [3] = '{"NODE_CORRECTED", "NODE_UNCORRECTABLE", "FORMAT_ERRORS"};
+      if (i < 2) return (i == 0) ? "REC_CORRECTED" : "REC_UNCORRECTABLE";
+      return $sformatf("engine %0d %s", (i - 2) / 3, engine_names[(i - 2) % 3]);
+    endfunction
+
+    // Counters that the run's errors reach: both record counters, engine 0
+    // NODE_CORRECTED, engine 1 NODE_UNCORRECTABLE, engine 2 FORMAT_ERRORS
+    function automatic bit counter_driven(int i);
+      return i == 0 || i == 1 || i == 2 || i == 6 || i == 10;
+    endfunction
+
+    function automatic longint model_counter(int i);
+      int e;
+      if (i == 0) return rec_corrected;
+      if (i == 1) return rec_uncorrectable;
+      e = (i - 2) / 3;
+      case ((i - 2) % 3)
+        0:       return node_corrected[e];
+        1:       return node_uncorrectable[e];
+        default: return format_errors[e];
+      endcase
+    endfunction
+
+    function automatic void set_model_counter(int i, longint value);
+      int e;
+      e = (i - 2) / 3;
+      if (i == 0) rec_corrected = value;
+      else if (i == 1) rec_uncorrectable = value;
+      else if ((i - 2) % 3 == 0) node_corrected[e] = value;
+      else if ((i - 2) % 3 == 1) node_uncorrectable[e] = value;
+      else format_errors[e] = value;
+    endfunction
+
+    // Deposit by the saturation bench, made while no traffic or command runs
+    task automatic preload_counter(int i, logic [15:0] value);
+      int guard;
+      wait_verdicts();
+      ring_sync();
+      @(negedge clk);
+      preload_stop    = counter_stop(i);
+      preload_address = counter_address(i);
+      preload_value   = value;
+      preload_requests++;
+      guard = 0;
+      while (preload_answers < preload_requests && guard < 16) begin
+        @(negedge clk);
+        guard++;
+      end
+      if (preload_answers < preload_requests) begin
+        fail($sformatf("no deposit into %s, which only flow_classifier_saturation_tb makes", counter_name(i)));
+        return;
+      end
+      set_model_counter(i, value);
+    endtask
+
+    // Reads every 16-bit counter over the ring against the value that the
+    // step gives it, after checking that the model agrees
+    task automatic expect_counters(string when, logic [15:0] engine_value, logic [15:0] record_value,
+                                   logic [15:0] idle_value);
+      logic [15:0] value;
+      ring_sync();
+      for (int i = 0; i < 14; i++) begin
+        if (i < 2) value = record_value;
+        else if (counter_driven(i)) value = engine_value;
+        else value = idle_value;
+        if (model_counter(i) != longint'(value)) begin
+          fail($sformatf("%s: the model holds %0d in %s, the step gives %0d", when, model_counter(i),
+                         counter_name(i), value));
+        end
+        post_read(counter_stop(i), counter_address(i), 40'(value), $sformatf("%s %s", when, counter_name(i)));
+      end
+      ring_sync();
+    endtask
+
+    task automatic write_engine_node(int engine, int level, int address, logic [26:0] fields);
+      ring_expect(engine + 1, 0, NODE_WRITE, level << 8 | address, {13'd0, fields}, ST_DONE, 0, '0,
+                  $sformatf("engine %0d node write %0d/%0d", engine, level, address));
+      bench_final_pkg::node_write(engine, level, address, fields);
+    endtask
+
+    // One flow for each engine in a round, four packets two cycles apart
+    task automatic engine_rounds(inout int slot, input int rounds);
+      if (bench_final_pkg::pointer != 0) fail("saturation traffic does not start at engine 0");
+      for (int i = 0; i < 4 * rounds; i++) begin
+        push_packets(slot, 1, 4, 2);
+        slot = (slot + 1) % 1024;
+      end
+      wait_verdicts();
+    endtask
+
+    // Each descriptor reads the error stored by the one before it, so count
+    // descriptors meet an error. The slot is never opened, so the series
+    // gives no trigger and leaves the engines' turn as it was.
+    task automatic record_error_series(int slot, logic [38:0] mask, int count);
+      for (int i = 0; i < count; i++) begin
+        arm_record_flip(i % 4, mask);
+        push_packets(slot, 0, 1, 20);
+      end
+      wait_verdicts();
+      push_packets(slot, 0, 1, 20);
+      wait_verdicts();
+    endtask
+
+    task automatic error_steps(inout int slot, input int rounds, input int record_errors);
+      engine_rounds(slot, rounds);
+      record_error_series(1800 + slot % 200, 39'h1 << 17, record_errors);
+      record_error_series(2000 + slot % 40, 39'h3 << 4, record_errors);
+    endtask
+
+    task automatic test_saturation();
+      int          slot;
+      logic [26:0] root0;
+      logic [39:0] clear_data [3];
+
+      bring_up("tests/cases_final/compact_ensemble.hex");
+      root0 = node_fields(0, 0);
+      slot  = 0;
+
+      // Errors met by every vector: a single-bit error in the root of tree 0
+      // in engine 0, a double-bit error there in engine 1, and in engine 2
+      // interior nodes that always take tree 7 to level D - 1. Engine 3
+      // keeps the clean words.
+      write_register(1, A_NODE_FLIP, 40'h1 << 14, "engine 0 NODE_FLIP, threshold bit 7");
+      write_register(2, A_NODE_FLIP, 40'h180, "engine 1 NODE_FLIP, threshold bits 0 and 1");
+      write_node(0, 0, root0);
+      write_engine_node(2, 0, 7, CHAIN_NODE);
+      for (int level = 1; level < TREE_DEPTH; level++) write_engine_node(2, level, 255, CHAIN_NODE);
+
+      // Counting from zero
+      error_steps(slot, 8, 8);
+      expect_counters("from zero", 16'd8, 16'd8, 16'd0);
+      check_counters("saturation from zero");
+
+      // Deposit near the limit, then real errors up to it and beyond
+      for (int i = 0; i < 14; i++) preload_counter(i, (i < 2) ? RECORD_PRELOAD : ENGINE_PRELOAD);
+      expect_counters("after the deposit", ENGINE_PRELOAD, RECORD_PRELOAD, ENGINE_PRELOAD);
+      error_steps(slot, 16'hFFFE - ENGINE_PRELOAD, 16'hFFFE - RECORD_PRELOAD);
+      expect_counters("one below the limit", 16'hFFFE, 16'hFFFE, ENGINE_PRELOAD);
+      error_steps(slot, 1, 1);
+      expect_counters("at the limit", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
+      error_steps(slot, PAST_LIMIT, 3);
+      expect_counters("beyond the limit", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
+      expect_counters("read again", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
+      check_counters("saturation at the limit");
+
+      // A write of any data clears, and the next error counts from zero
+      clear_data = '{40'hFF_FFFF_FFFF, 40'h00_0000_FFFF, 40'h00_0000_0000};
+      for (int i = 0; i < 14; i++) begin
+        write_register(counter_stop(i), counter_address(i), clear_data[i % 3], {"clear ", counter_name(i)});
+        set_model_counter(i, 0);
+      end
+      expect_counters("after the clear", 16'd0, 16'd0, 16'd0);
+      error_steps(slot, 1, 1);
+      expect_counters("after the clear and one error", 16'd1, 16'd1, 16'd0);
+      check_counters("saturation end");
+      $display("saturation: %0d vectors in each engine and %0d record errors of each kind counted from the deposit",
+               16'hFFFF - ENGINE_PRELOAD + PAST_LIMIT, 16'hFFFF - RECORD_PRELOAD + 3);
+    endtask
+
+    // ----------------------------------------------------------------------
     // Ring commands across resets
     // ----------------------------------------------------------------------
 
@@ -3283,6 +3477,7 @@ module flow_classifier_final_tb;
       "random":        steps.test_random();
       "crossing":      steps.test_crossing();
       "start_bit":     steps.test_start_bit();
+      "saturation":    steps.test_saturation();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 
