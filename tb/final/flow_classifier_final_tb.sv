@@ -51,6 +51,13 @@ module flow_classifier_final_tb;
   localparam int     PAST_LIMIT     = 16;
   localparam int     CHAIN_NODE     = 27'h000007F;
 
+  // A clear queued at a falling ring_clk edge acts on engine 0's counter
+  // about 130 clk cycles later, and a trigger transferred 90 to 100 cycles
+  // after that edge is counted within a few cycles of it. These delays are
+  // set for the ring timing of the present RTL.
+  localparam int     CLEAR_DELAY    = 90;
+  localparam int     CLEAR_ROUNDS   = 6;
+
   localparam int     LADDER_ABOVE   = 0;
   localparam int     LADDER_BELOW   = 1;
   localparam int     LADDER_EQUAL   = 2;
@@ -2674,6 +2681,95 @@ module flow_classifier_final_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Counter clear across a count
+    // ----------------------------------------------------------------------
+
+    // Core reset whose release moves the transfer phase of desc_ready to
+    // the parity given, counted in clk edges
+    task automatic core_reset_to_phase(int parity);
+      for (int attempt = 0; attempt < 2 && core_ready_edge % 2 != parity; attempt++) begin
+        wait_verdicts();
+        ring_sync();
+        core_reset_assert();
+        repeat (4 * 10 + attempt) @(negedge clk);
+        core_reset_release();
+        wait_core_ready();
+        read_register(0, A_STATUS, 40'd1, "STATUS after the phase reset");
+      end
+      if (core_ready_edge % 2 != parity) fail("desc_ready phase did not move with the core reset");
+    endtask
+
+    // One round. Engine 0 counts a vector, which the read checks, and then
+    // its NODE_CORRECTED is cleared while the trigger of its next vector
+    // is transferred delay clk cycles after the clear frame was started.
+    // The counter reads 0 when the vector is counted before the clear or
+    // in its cycle, and 1 when it is counted later.
+    task automatic clear_across_count(int delay, inout int slot, output logic [39:0] after_clear);
+      logic [39:0] again;
+
+      align_engines(slot);
+      push_packets(slot, 1, 4, 2);
+      for (int i = 1; i <= 3; i++) push_packets(slot + i, 1, 4, 2);
+      push_packets(slot + 4, 1, 3, 2);
+      wait_verdicts();
+      read_register(1, A_NODE_CORR, 40'(node_corrected[0]), "NODE_CORRECTED before the clear across a count");
+
+      ring_sync();
+      @(negedge ring_clk);
+      fork
+        ring_expect(1, 0, REG_WRITE, A_NODE_CORR, 40'h00_0000_0001, ST_DONE, 0, '0,
+                    $sformatf("clear NODE_CORRECTED across a count, delay %0d", delay));
+        begin
+          repeat (delay) @(negedge clk);
+          push(packet(slot + 4, 0, 6, 4000, 80, next_tag), 2);
+          next_tag = (next_tag + 1) & 16'hFFFF;
+        end
+      join
+      wait_verdicts();
+      slot += 5;
+
+      read_value(1, A_NODE_CORR, after_clear, $sformatf("NODE_CORRECTED after the clear, delay %0d", delay));
+      read_value(1, A_NODE_CORR, again, $sformatf("NODE_CORRECTED read again, delay %0d", delay));
+      if (again !== after_clear) fail($sformatf("NODE_CORRECTED read %0d, then %0d", after_clear, again));
+      if (after_clear > 1) fail($sformatf("NODE_CORRECTED holds %0d after a clear and one vector, delay %0d", after_clear, delay));
+      node_corrected[0] = longint'(after_clear);
+    endtask
+
+    // Rounds at both parities of the transfer phase, so that the count
+    // edge takes every position around the clear's cycle. The reading may
+    // only step once from 0 to 1 as the trigger moves later.
+    task automatic clear_sweep(inout int slot);
+      logic [39:0] reading;
+      int          zeros;
+      int          ones;
+      int          parity;
+
+      write_register(1, A_NODE_FLIP, 40'h1 << 14, "engine 0 NODE_FLIP for the clear sweep");
+      write_node(0, 0, node_fields(0, 0));
+      parity = core_ready_edge % 2;
+      for (int half = 0; half < 2; half++) begin
+        if (half == 1) core_reset_to_phase(1 - parity);
+        zeros = 0;
+        ones  = 0;
+        for (int round = 0; round < CLEAR_ROUNDS; round++) begin
+          clear_across_count(CLEAR_DELAY + 2 * round, slot, reading);
+          $display("clear sweep: phase %0d, delay %0d, NODE_CORRECTED %0d", core_ready_edge % 2,
+                   CLEAR_DELAY + 2 * round, reading);
+          if (reading == 0 && ones > 0) fail($sformatf("NODE_CORRECTED back to 0 at delay %0d after a 1", CLEAR_DELAY + 2 * round));
+          if (reading == 0) zeros++;
+          if (reading == 1) ones++;
+        end
+        if (zeros == 0 || ones == 0) begin
+          fail($sformatf("clear sweep at phase %0d gave %0d zeros and %0d ones, so the rounds missed the count edge",
+                         core_ready_edge % 2, zeros, ones));
+        end
+      end
+      rewrite_clean(0, 0);
+      align_engines(slot);
+      check_counters("after the clear sweep");
+    endtask
+
+    // ----------------------------------------------------------------------
     // registers
     // ----------------------------------------------------------------------
 
@@ -2682,6 +2778,7 @@ module flow_classifier_final_tb;
       logic [79:0] answer;
       bit          received;
       logic [26:0] root0;
+      int          clear_slot;
 
       bring_up("tests/cases_final/compact_ensemble.hex");
       ring_max_gap = 3;
@@ -2814,6 +2911,8 @@ module flow_classifier_final_tb;
         check_engine_counters(e, $sformatf("engine %0d after NODE_UNCORRECTABLE clear", e));
       end
       write_node(0, 0, root0);
+      clear_slot = 1500;
+      clear_sweep(clear_slot);
       test_ring_repeats();
       check_counters("registers end");
     endtask
