@@ -92,8 +92,10 @@ Open:
   partition is routed in the base's outline (te-f3), where the
   decode-first stage misses the stage path by 49.2 ps at SS and the pins
   moved against the base; its top is not built
-- counter saturation (FR-15) has no bench run, since it needs about
-  262,000 triggers
+- counting from zero to 0xFFFF (FR-15) is not simulated: the saturation
+  run deposits the counters near the limit and counts up to it and past
+  it through real errors, because 65,535 vectors in one engine take
+  about 2.1 ms of simulated time
 
 ## Targets and results
 
@@ -129,6 +131,7 @@ after the tree use estimated parasitics.
 | bench time | 40 s | 27.9 s | bench |
 | final revision, single-bit errors | corrected, verdict unchanged | every position of both word kinds, 0 changed verdicts | final bench |
 | final revision, double-bit errors | verdict unknown, counted | 71 cases and an 80-vector burst, all unknown and counted | final bench |
+| final revision, error counters | saturate at 0xFFFF | five counters held at 0xFFFF for 16 vectors or 3 record errors past the limit, counted up from a deposit | saturation run |
 | final revision, stage path | 1.0 GHz | -49.2 ps at SS after route (decode first) | te-f3 |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
@@ -155,8 +158,10 @@ The test command, which CI runs, is:
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
-floorplan and scan check, and the final revision's bench. It took about 16
-minutes from a clean clone with an empty HOME (commit 5cac874).
+floorplan and scan check, and the final revision's bench and its
+saturation run. It took about 16 minutes from a clean clone with an empty
+HOME (commit 5cac874), before the saturation run, which adds about 80 s,
+most of it the build.
 Other targets:
 
 | Target | Result |
@@ -168,6 +173,7 @@ Other targets:
 | `make flat-timing` | both levels' final netlists and parasitics in `sta`, against the top with the partition's views (`build/flow/flat/summary.txt`) |
 | `make LEVEL-scan` | shift simulation through every chain of the final netlist |
 | `make LEVEL-targets` | outline, utilization, channels, macros, pins, layers, chains and SLVT share of the final database |
+| `make final-saturation` | the final revision's bench in a wrapper that deposits counter values near 0xFFFF, run `saturation` (`build/final_saturation/run.log`) |
 | `make four-state` | short Icarus run in which no control output may be unknown after reset |
 | `make flow_classifier-power-sources` | the bump feed points of `signoff/flow_classifier.power.toml` from the top's M9 straps |
 | `make images` | the routed pictures in `doc/images/` |
@@ -190,7 +196,7 @@ ImageMagick (`make images`) and Python 3. CI installs pytest from PyPI.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/final/` holds the final revision's modules |
-| `tb/` | self-checking testbench and SRAM simulation models; `tb/final/` the final revision's bench and the decoder's unit test |
+| `tb/` | self-checking testbench and SRAM simulation models; `tb/final/` the final revision's bench, its saturation wrapper and the decoder's unit test |
 | `designs/` | file lists of the partition for sign-off, by revision |
 | `model/` | Python reference model and the test-case generator |
 | `tests/` | model tests and generated cases (`tests/cases/`) |
