@@ -2700,10 +2700,10 @@ module flow_classifier_final_tb;
     endtask
 
     // One round. Engine 0 counts a vector, which the read checks, and then
-    // its NODE_CORRECTED is cleared while the trigger of its next vector
-    // is transferred delay clk cycles after the clear frame was started.
-    // The counter reads 0 when the vector is counted before the clear or
-    // in its cycle, and 1 when it is counted later.
+    // its NODE_CORRECTED is cleared. The trigger of its next vector is
+    // offered delay clk cycles after the ring_clk edge at which the clear
+    // is queued. The counter reads 0 when that vector is counted before
+    // the clear or in its cycle, and 1 when it is counted later.
     task automatic clear_across_count(int delay, inout int slot, output logic [39:0] after_clear);
       logic [39:0] again;
 
