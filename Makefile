@@ -389,8 +389,23 @@ SATURATION_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open(
 SATURATION_TB  = $(SRAM_MODELS) tb/final/bench_final_pkg.sv tb/final/flow_classifier_final_tb.sv \
                  tb/final/saturation/flow_classifier_saturation_tb.sv
 
-.PHONY: final-saturation
-final-saturation:
+# Last line BENCH PASS, with no failure anywhere in the log
+SATURATION_RUN = $(SATURATION_OUT)/obj/bench +verilator+seed+1 +test=saturation +period_ns=1 $(1) \
+                   > $(SATURATION_OUT)/$(2) 2>&1; \
+                 grep -v "^- " $(SATURATION_OUT)/$(2) | tail -3; \
+                 ! grep -q "BENCH FAIL\|^ERROR\|%Error" $(SATURATION_OUT)/$(2) && \
+                 test "$$(grep -v '^- ' $(SATURATION_OUT)/$(2) | tail -1)" = "BENCH PASS"
+
+.PHONY: final-saturation final-saturation-from-zero final-saturation-build
+final-saturation: final-saturation-build
+	$(call SATURATION_RUN,,run.log)
+
+# The engine counters counted from zero to the limit, about 90 s of
+# simulation and therefore outside CI
+final-saturation-from-zero: final-saturation-build
+	$(call SATURATION_RUN,+from_zero +watchdog_us=3000,run_from_zero.log)
+
+final-saturation-build:
 	mkdir -p $(SATURATION_OUT)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -398,11 +413,6 @@ final-saturation:
 	  -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SATURATION_OUT)/obj -o bench \
 	  --top-module flow_classifier_saturation_tb -Itb/models -Itb/final -Irtl/final -Irtl \
 	  $(SATURATION_RTL) $(SATURATION_TB) > $(SATURATION_OUT)/build.log 2>&1
-	$(SATURATION_OUT)/obj/bench +verilator+seed+1 +test=saturation +period_ns=1 \
-	  > $(SATURATION_OUT)/run.log 2>&1
-	grep -v "^- " $(SATURATION_OUT)/run.log | tail -3
-	! grep -q "BENCH FAIL\|^ERROR\|%Error" $(SATURATION_OUT)/run.log
-	test "$$(grep -v '^- ' $(SATURATION_OUT)/run.log | tail -1)" = "BENCH PASS"
 
 # ----------------------------------------------------------------------
 # Sign-off

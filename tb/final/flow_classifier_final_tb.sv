@@ -3047,6 +3047,9 @@ module flow_classifier_final_tb;
       int          slot;
       logic [26:0] root0;
       logic [39:0] clear_data [3];
+      bit          from_zero;
+      logic [15:0] engine_start;
+      logic [15:0] idle;
 
       bring_up("tests/cases_final/compact_ensemble.hex");
       root0 = node_fields(0, 0);
@@ -3067,16 +3070,24 @@ module flow_classifier_final_tb;
       expect_counters("from zero", 16'd8, 16'd8, 16'd0);
       check_counters("saturation from zero");
 
-      // Deposit near the limit, then real errors up to it and beyond
-      for (int i = 0; i < 14; i++) preload_counter(i, (i < 2) ? RECORD_PRELOAD : ENGINE_PRELOAD);
-      expect_counters("after the deposit", ENGINE_PRELOAD, RECORD_PRELOAD, ENGINE_PRELOAD);
-      error_steps(slot, 16'hFFFE - ENGINE_PRELOAD, 16'hFFFE - RECORD_PRELOAD);
-      expect_counters("one below the limit", 16'hFFFE, 16'hFFFE, ENGINE_PRELOAD);
+      // Deposit near the limit, then real errors up to it and beyond. With
+      // +from_zero the engine counters are not deposited and count on from
+      // 8, which takes about 2 ms of simulated time.
+      from_zero    = $test$plusargs("from_zero");
+      engine_start = from_zero ? 16'd8 : 16'(ENGINE_PRELOAD);
+      idle         = from_zero ? 16'd0 : 16'(ENGINE_PRELOAD);
+      for (int i = 0; i < 14; i++) begin
+        if (i < 2) preload_counter(i, RECORD_PRELOAD);
+        else if (!from_zero) preload_counter(i, ENGINE_PRELOAD);
+      end
+      expect_counters("after the deposit", engine_start, RECORD_PRELOAD, idle);
+      error_steps(slot, 16'hFFFE - engine_start, 16'hFFFE - RECORD_PRELOAD);
+      expect_counters("one below the limit", 16'hFFFE, 16'hFFFE, idle);
       error_steps(slot, 1, 1);
-      expect_counters("at the limit", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
+      expect_counters("at the limit", 16'hFFFF, 16'hFFFF, idle);
       error_steps(slot, PAST_LIMIT, 3);
-      expect_counters("beyond the limit", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
-      expect_counters("read again", 16'hFFFF, 16'hFFFF, ENGINE_PRELOAD);
+      expect_counters("beyond the limit", 16'hFFFF, 16'hFFFF, idle);
+      expect_counters("read again", 16'hFFFF, 16'hFFFF, idle);
       check_counters("saturation at the limit");
 
       // A write of any data clears, and the next error counts from zero
@@ -3089,8 +3100,8 @@ module flow_classifier_final_tb;
       error_steps(slot, 1, 1);
       expect_counters("after the clear and one error", 16'd1, 16'd1, 16'd0);
       check_counters("saturation end");
-      $display("saturation: %0d vectors in each engine and %0d record errors of each kind counted from the deposit",
-               16'hFFFF - ENGINE_PRELOAD + PAST_LIMIT, 16'hFFFF - RECORD_PRELOAD + 3);
+      $display("saturation: %0d vectors in each engine counted from %0d, and %0d record errors of each kind from the deposit",
+               16'hFFFF - engine_start + PAST_LIMIT, engine_start, 16'hFFFF - RECORD_PRELOAD + 3);
     endtask
 
     // ----------------------------------------------------------------------
@@ -3586,7 +3597,10 @@ module flow_classifier_final_tb;
 
   // Watchdog
   initial begin
-    #(600_000.0);
+    real watchdog_us;
+    watchdog_us = 600.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
     fail("watchdog expired");
     $display("BENCH FAIL (watchdog)");
     $finish;

@@ -92,10 +92,11 @@ Open:
   partition is routed in the base's outline (te-f3), where the
   decode-first stage misses the stage path by 49.2 ps at SS and the pins
   moved against the base; its top is not built
-- counting from zero to 0xFFFF (FR-15) is not simulated: the saturation
-  run deposits the counters near the limit and counts up to it and past
-  it through real errors, because 65,535 vectors in one engine take
-  about 2.1 ms of simulated time
+- counter saturation (FR-15) in CI starts from counters deposited near
+  0xFFFF, because 65,535 vectors in one engine take about 2.1 ms of
+  simulated time. `make final-saturation-from-zero` counts the engine
+  counters from zero in about 90 s outside CI, and the record counters
+  are only deposited
 
 ## Targets and results
 
@@ -174,6 +175,7 @@ Other targets:
 | `make LEVEL-scan` | shift simulation through every chain of the final netlist |
 | `make LEVEL-targets` | outline, utilization, channels, macros, pins, layers, chains and SLVT share of the final database |
 | `make final-saturation` | the final revision's bench in a wrapper that deposits counter values near 0xFFFF, run `saturation` (`build/final_saturation/run.log`) |
+| `make final-saturation-from-zero` | the same run with the engine counters counted from zero to the limit, about 90 s (`run_from_zero.log`) |
 | `make four-state` | short Icarus run in which no control output may be unknown after reset |
 | `make flow_classifier-power-sources` | the bump feed points of `signoff/flow_classifier.power.toml` from the top's M9 straps |
 | `make images` | the routed pictures in `doc/images/` |
