@@ -321,8 +321,11 @@ transfer). A vector whose walks read both corrected and uncorrectable words
 is counted only in ``NODE_UNCORRECTABLE``. ``FORMAT_ERRORS`` counts a
 vector independently of both. The counters count vectors, not reads. A
 stuck bit in a word that all vectors read counts each vector of that
-engine once, and at the full rate of one vector every eight cycles it
-saturates ``NODE_CORRECTED`` in about 0.52 ms.
+engine once. At an engine's peak rate of one vector every eight cycles it
+would saturate ``NODE_CORRECTED`` in about 0.52 ms, but a trigger takes
+four descriptors, so sustained traffic gives each engine about one vector
+every 32 cycles and saturation takes about 2.1 ms (the bench's
+``saturation`` run counted from zero, ``make final-saturation-from-zero``).
 
 5. Error injection
 ==================

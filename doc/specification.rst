@@ -607,6 +607,15 @@ within 25 ps at each corner, which covers the 4 to 6 ps by which a
 partition's internal hold reads worse in flat timing and the rounding of
 the views' tables.
 
+The views are written from an SDC without driving cells, so a view's
+setup and hold at an input pin hold for a sharp edge and the view carries
+no slew limit. A slow edge at a partition pin delays the first cell inside
+by more than the view tells (run ms-1 read a 390 um scan link 229 ps worse
+in flat timing than on the views, at 584 ps of slew at the pin). The top's
+constraints therefore set the kit's 320 ps limit on the whole design,
+which binds at every partition pin, and the flow repairs to 240 ps
+(``SLEW_MARGIN`` of 25%).
+
 6. Clock gating and scan
 ========================
 
