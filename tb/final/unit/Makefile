@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile    Unit test of the node encoder and decoder
+# Makefile    Unit tests of the node code and the tree stage
 # ----------------------------------------------------------------------
 
 ROOT  := $(abspath ../../..)
@@ -11,10 +11,13 @@ SOURCES = $(ROOT)/rtl/final/clingfish_pkg.sv \
           $(ROOT)/rtl/final/node_decode.sv \
           node_code_tb.sv
 
-.PHONY: all
-all: $(BUILD)/run.log
+.PHONY: all equivalence
+all: $(BUILD)/run.log equivalence
 	tail -3 $<
 	grep -q "^node_code: PASS" $<
+
+equivalence:
+	./stage_equivalence.sh
 
 $(BUILD)/node_vectors.txt: gen_node_vectors.py $(ROOT)/model/secded.py
 	mkdir -p $(BUILD)

@@ -8,6 +8,7 @@ module node_code_tb;
   logic [33:0]  coded;
   logic [33:0]  word;
   logic [127:0] features;
+  logic [5:0]   syndrome;
   logic [26:0]  decoded;
   logic         corrected;
   logic         uncorrectable;
@@ -20,12 +21,13 @@ module node_code_tb;
 
   node_decode u_decode (
     .word          (word),
+    .syndrome      (syndrome),
     .fields        (decoded),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
   );
 
-  // Compare and select as the stage makes them, on the decoded fields
+  // Compare and select of the decode-first form, on the decoded fields
   logic [7:0] compare;
 
   for (genvar k = 0; k < 8; k++) begin : g_compare
@@ -75,10 +77,11 @@ module node_code_tb;
   // Worked cases of the specification
   // ----------------------------------------------------------------------
 
-  task automatic worked_case(input int number, input logic [33:0] stored, input logic [26:0] used,
-                             input logic used_corrected, input logic used_uncorrectable);
+  task automatic worked_case(input int number, input logic [33:0] stored, input logic [5:0] used_syndrome,
+                             input logic [26:0] used, input logic used_corrected, input logic used_uncorrectable);
     word = stored;
     #1;
+    expect_equal($sformatf("case %0d syndrome", number), 64'(syndrome), 64'(used_syndrome));
     expect_equal($sformatf("case %0d fields", number), 64'(decoded), 64'(used));
     expect_equal($sformatf("case %0d corrected", number), 64'(corrected), 64'(used_corrected));
     expect_equal($sformatf("case %0d uncorrectable", number), 64'(uncorrectable), 64'(used_uncorrectable));
@@ -93,17 +96,17 @@ module node_code_tb;
     fields = 27'h0802801;
     #1 expect_equal("encode 0x0802801", 64'(coded), 64'h2E0802801);
 
-    // Stored word, fields used, corrected, uncorrectable
+    // Stored word, syndrome, fields used, corrected, uncorrectable
     features = '0;
-    worked_case(1, 34'h0B0004280, 27'h0004280, 1'b0, 1'b0);
-    worked_case(2, 34'h0B0000280, 27'h0004280, 1'b1, 1'b0);
-    worked_case(3, 34'h0B8004280, 27'h0004280, 1'b1, 1'b0);
-    worked_case(4, 34'h2B0004280, 27'h0004280, 1'b1, 1'b0);
-    worked_case(5, 34'h0B1804280, 27'h1804281, 1'b0, 1'b1);
-    worked_case(6, 34'h37800604A, 27'h400604A, 1'b1, 1'b0);
-    worked_case(7, 34'h37C006049, 27'h400604D, 1'b0, 1'b1);
-    worked_case(8, 34'h37800604B, 27'h000604B, 1'b0, 1'b1);
-    worked_case(9, 34'h37C00604D, 27'h400604D, 1'b1, 1'b0);
+    worked_case(1, 34'h0B0004280, 6'd0,  27'h0004280, 1'b0, 1'b0);
+    worked_case(2, 34'h0B0000280, 6'd20, 27'h0004280, 1'b1, 1'b0);
+    worked_case(3, 34'h0B8004280, 6'd1,  27'h0004280, 1'b1, 1'b0);
+    worked_case(4, 34'h2B0004280, 6'd0,  27'h0004280, 1'b1, 1'b0);
+    worked_case(5, 34'h0B1804280, 6'd3,  27'h1804281, 1'b0, 1'b1);
+    worked_case(6, 34'h37800604A, 6'd33, 27'h400604A, 1'b1, 1'b0);
+    worked_case(7, 34'h37C006049, 6'd6,  27'h400604D, 1'b0, 1'b1);
+    worked_case(8, 34'h37800604B, 6'd34, 27'h000604B, 1'b0, 1'b1);
+    worked_case(9, 34'h37C00604D, 6'd0,  27'h400604D, 1'b1, 1'b0);
 
     // Protocol 6 against threshold 133 on feature 0, raw threshold 5 in case 2
     features = 128'd6;
