@@ -304,8 +304,9 @@ numbers without a document name are those of the final revision.
 
 The findings are listed below, those that change the specification first.
 A case that the specification already handles is listed as confirmed when
-it still needs a test. The tests named are runs or cases of the final
-revision's testbench, which is still to be written.
+it still needs a test. FR-18 follows run te-f3 and records the change of
+the stage's form that the run led to. The tests named are runs or cases
+of the final revision's testbench, which is still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +597,30 @@ revision's testbench, which is still to be written.
      - None.
      - ``+test=workload`` as in section 8.1, and ``+test=node_errors`` for
        the broadcast masks.
+   * - FR-18
+     - The decode-first stage of section 3.3 built in the base outline
+       (run te-f3), with the stage path from one node SRAM's clock to the
+       next SRAM's address at SS after route.
+     - The compares and the select work on the corrected word, and a
+       miss is first answered by mapping the decoder for delay in a pass
+       of its own (3.3, 3.5).
+     - Defect, serious. The path misses by 49.2 ps after route (te-f3),
+       as the clock tree run foresaw (-41.1 ps, te-e3). The decoder mapped
+       for delay gains 2.5 ps for about 790 um2 (te-e3), so the measure
+       of section 3.5 does not close the path. The syndrome and the flip
+       decode stand about 294 ps ahead of the compare.
+     - The stage takes the syndrome-select form (3.3). The branch of every
+       single inversion of a threshold or feature-index bit is formed from
+       the raw word beside the syndrome, and the syndrome picks one. The
+       outputs equal those of the decode-first form for every word and
+       feature vector, so sections 3.1, 3.2 and 3.4 do not change. The
+       trial of this form met the path after the clock tree with 11.1 ps
+       (te-e3). Built, it meets with 10.2 ps at placement and starts at
+       57.1% with 657 um2 more cells than the decode-first form (te-e4).
+     - Formal equivalence of the stage's logic against the decode-first
+       stage for both values of ``LAST_LEVEL``
+       (``tb/final/unit/stage_equivalence.sh``), the final revision's
+       bench, and the stage path at SS through global route.
 
 The findings that change the specification are settled in the final
 revision's documents as listed below. The tests named for every finding
@@ -622,4 +647,9 @@ FR-6     Outcomes after a ring or core reset stated (final revision
 FR-7     Stated as a limitation, with the host's own reload interval and
          the reload bound of FR-14 (final revision sections 6.2, 6.4).
 FR-8     Text of final revision sections 3.1 and 5.2 corrected.
+FR-18    The syndrome-select form is named (final revision section 3.3)
+         and proved equal to the decode-first form. The stage budget is
+         restated for it at placement (section 3.5), and its start
+         utilization of 57.1% is given in section 7.3. The path through
+         global route is still to be measured.
 =======  ==============================================================

@@ -13,14 +13,14 @@ The final revision protects each node word of the tree engine with a
 (34,27) extended Hamming code. The 27 node fields keep the bits that they
 have in the base, and bits 33:27, which held the base's parity bit and six
 spare bits, hold six check bits and an overall parity bit. Each stage
-decodes the word read from its SRAM in the same cycle, between the SRAM's
-data pins and the compare and next-address select. The word is corrected
-first, and the compares and the select then work on the corrected fields
-only. The stage is still the
-one memory per tree level, with the logic that prepares the next level's
-address, of section 4.3 of the thesis "Makine Öğrenmesi Yöntemleri
+decodes the word read from its SRAM in the same cycle, and the next
+level's address is formed exactly as the corrected fields direct. The
+compares work on the raw word beside the decoder, and the syndrome picks
+the result that the corrected word gives (section 3.3). The stage is still
+the one memory per tree level, with the logic that prepares the next
+level's address, of section 4.3 of the thesis "Makine Öğrenmesi Yöntemleri
 Kullanılarak FPGA Tabanlı Gerçek Zamanlı Yeni Bir Trafik Sınıflandırma
-Mimarisi Tasarımı", with a decoder placed between the two.
+Mimarisi Tasarımı", with a decoder beside that logic.
 
 A single-bit error is corrected, and the verdict is the one that the clean
 word gives. A double-bit error marks the verdict unknown and is counted
@@ -225,14 +225,36 @@ therefore stays at 17 + D cycles within the bound of 18 + D, and the rate
 stays at 500 verdicts per 1,000 cycles. ``vector_ready`` and the node
 write slots are formed as in the base.
 
-The stage is built in the decode-first form. The syndrome and the
-correction of section 3.1 come first, and the eight compares and the 8:1
-select then work on the corrected threshold, feature index, pointer and
-leaf bit. No compare or select works on the raw word, so the decoder and
-the compare are in series on the stage path, which must meet 1.0 GHz at SS
+The stage is built in the syndrome-select form. The eight compares work
+on the raw threshold, and beside them the branch of every single
+inversion of a threshold or feature-index bit is formed from the raw
+word. For an index bit it is the 8:1 select of the raw compares with that
+index bit inverted. For a threshold bit it is the compare of the raw
+index's feature with that bit inverted, in which only the nibble that
+holds the bit is formed again and the nibbles above and below keep their
+raw flags. The syndrome then picks one of these 20 branches, or the raw
+one when it names no threshold or index bit. Because the syndrome names
+at most one field bit (section 3.1), the pick equals the compare of the
+corrected threshold with the feature of the corrected index for every
+word, double errors included. The pointer and the leaf bit are corrected
+as in section 3.1, and the walk state of section 3.2 is unchanged. The
+syndrome thus settles in parallel with the compares, and only its decode
+and the pick follow it on the stage path, which must meet 1.0 GHz at SS
 (section 3.5). Error injection acts on the loader's side of the SRAM
 (section 5.1), and nothing else stands between the SRAM's data pins and
-the decoder.
+the stage logic.
+
+The syndrome-select form replaces the decode-first form, in which the
+syndrome and the correction came first and the compares and the select
+worked on the corrected word. That form missed the stage path by 49.2 ps
+at SS after route (run te-f3). Mapping its decoder for delay in a pass of
+its own gained only 2.5 ps for about 790 um2 (run te-e3), because the
+syndrome and the flip decode still stood about 294 ps ahead of the
+compare. The decode-first stage is kept in ``tb/final/unit/`` as the
+reference of a formal equivalence proof (``stage_equivalence.sh``), which
+shows that both forms give the same next address, read, done, weights,
+flags and register inputs for every stored word, feature vector and walk
+state, at the last level and at the others.
 
 3.4 Verdict
 -----------
@@ -246,46 +268,42 @@ corrected flag leaves the verdict as the clean words give it.
 3.5 Stage budget
 ----------------
 
-The stage path runs from one node SRAM's clock through the syndrome, the
-correction, the compares and the select to the next SRAM's address pins.
-It is listed below in the items of specification section 9.1, with rows for
-the syndrome and the correction. The second column gives the decode-first
-form placed in run te-e2 (worst stage path, ideal clocks, estimated
-parasitics). The third replaces its compare and select by the 295 ps that
-they have taken on the unplaced netlist since run te-e2, now that the
-threshold compares are mapped for delay in a synthesis pass of their own
-(``flow/tree_engine/canonicalize.tcl``). The area mapping had given 555 ps
-for them on the base's path.
+The stage path runs from one node SRAM's clock through the decode of the
+raw index, the select of its feature, the compare with one threshold bit
+inverted and the pick by the syndrome, to the next SRAM's address pins.
+The syndrome and the raw compares run beside it and join it at the pick.
+The worst stage path of the built RTL at placement (run te-e4, SS, ideal
+clocks, estimated parasitics) is listed below in the items of
+specification section 9.1.
 
-=====================================================  ========  ==========
-Item                                                   te-e2     Estimate
-=====================================================  ========  ==========
-SRAM clock to data, 218 ps derated                     239.8     240
-syndrome, four XOR levels                              245.0     245
-decode of the syndrome and correction of the fields    138.7     139
-eight compares and 8:1 select on the corrected word    314.9     295
-address select and wire to the next SRAM               45.0      45
-setup of the next SRAM, 50 ps derated                  55.0      55
-uncertainty                                            30.0      30
-total in ps, against 1,000                             1,068.4   1,049
-=====================================================  ========  ==========
+=====================================================  ==========
+Item                                                   te-e4, ps
+=====================================================  ==========
+SRAM clock to data, 218 ps derated                     239.8
+decode of the raw index, select of its feature and     288.5
+the flags of each feature bit
+flags of the nibbles and of the bits above             170.3
+compare with the threshold bit inverted                32.7
+pick by the syndrome                                   130.4
+address select and wire to the next SRAM               43.1
+setup of the next SRAM, 50 ps derated                  55.0
+uncertainty                                            30.0
+total, against 1,000                                   989.8
+=====================================================  ==========
 
-In te-e2 the decode-first form ended 116.5 ps later than the base placed
-in the same way (-68.4 ps against +48.1 ps). Since then the base's stage
-path has met with +158 ps after the clock tree in a trial on the present
-flow. Taken against that figure, the difference of te-e2 would leave
-about +42 ps. The item sum above gives a miss of about 49 ps with ideal
-clocks instead, because in te-e2 compare and select on the corrected word
-already took 314.9 ps. By this sum the delay mapping shortens the base's
-path by about 260 ps and the decode-first path by only about 20 ps, and
-the clock tree has not yet been counted. Both figures are
-estimates, and the SRAM items rest on the typical-only model. The margin is
-measured on the built RTL through global route, and the revision is not
-signed off until the path meets at SS.
-
-te-e2 mapped the decoder with the stock area script. If the built RTL
-misses, the decoder is mapped for delay in a pass of its own, as the
-compare now is, before any change to the form.
+The path meets with 10.2 ps. Its index decode drives the feature select
+of all 16 bits with a fanout of 20 and takes 91.6 ps at a slew of 157 ps.
+The syndrome reaches the pick about 320 ps after the SRAM's data, and the
+worst path through it meets with 44.3 ps. The worst path through the raw
+compares meets with 75.6 ps. The decode-first form, placed in the same
+way from the same flow, missed its stage path by 160.8 ps, and run te-f3
+ended it at -49.2 ps after route, so the placed figure does not fix the
+routed one for either form. The syndrome-select trial of run te-e3 met
+with 11.1 ps after the clock tree. The base lost 42 ps between placement
+and global route (te-g1), and a loss of that size would take the whole
+margin, so the margin after route remains to be measured. The SRAM items
+rest on the typical-only model, and the revision is not signed off until
+the path meets at SS after route.
 
 4. Counters and registers
 =========================
@@ -566,14 +584,29 @@ cells and macros                                    8,736
 start utilization in the core                       53.1%
 ==================================================  ==========
 
-The final revision thus starts about 3.1 points above the base and 0.9
-points below the 54% of the statement of work, for which the outline was
-sized. The decoder area is the difference of two placed netlists in
-te-e2, which counted the base at 2,343 um2 with its tap cells, and the
-count was estimated and not built. A decoder mapped for delay (section
-3.5) would change its area as well. The figure is therefore an estimate, and the
-final revision's own build measures its start utilization against the
-54%.
+By this estimate the final revision starts about 3.1 points above the
+base and 0.9 points below the 54% of the statement of work, for which the
+outline was sized. The decoder area is the difference of two placed
+netlists in te-e2, which counted the base at 2,343 um2 with its tap
+cells, and the count was estimated and not built.
+
+The start utilization of both stage forms, measured on the floorplan
+database after scan replacement in run te-e4, is listed below.
+
+==================================================  ============  ============
+Item                                                Decode first  Syndrome
+                                                                  select
+==================================================  ============  ============
+cells after scan replacement, um2                   2,733         3,390
+cells and SRAMs, um2                                8,734         9,391
+start utilization in the core                       53.1%         57.1%
+==================================================  ============  ============
+
+The decode-first form started where the estimate put it. The
+syndrome-select form adds 657 um2 of cells, about 41 um2 in each stage,
+for the branches of the single inversions and their pick. It therefore
+starts 3.1 points above the 54% of the statement of work in the same
+outline, and 7.1 points above the base.
 
 8. Verification
 ===============
