@@ -30,3 +30,4 @@ fc-f2,flow_classifier,8bfa420,final,0.039,0.000,0.004,0,0,1923,"own clock distri
 te-f3,tree_engine,0d44661,final,-0.049,-0.368,0.005,0,0,3194,"final revision (decode-first SEC-DED) in the base outline; stage path -49.2 ps SS; pins moved against the base ([frozen] fails); 56.5% utilization; all other checks pass"
 ms-1,flow_classifier,1b4354c,final,-0.054,-0.072,0.001,0,0,1938,"first whole make signoff from a clean checkout (8f6a5f6, top fixes to 1b4354c pulled before the top); partition SIGNOFF PASS; top fails setup on two scan links into engine 3 and one slew of 323.7 ps; IR 1.56% / 1.50%; DRC clean; flat timing fails setup on the same links"
 fc-eco1,flow_classifier,5623c38,eco,,,,,,,"top ECO on ms-1: scan link into engine 3 met at +19.6 ps in its own timing (304 buffers, 13 hold cells); detailed route stopped with DRT-1231 on an untouched flop's SE pin; no database written"
+te-e4,tree_engine,f1f3299,place,0.000,0.000,-0.023,,,9393,"final revision, syndrome-select stage: stage path +10.2 ps SS at placement (decode-first -160.8 ps placed the same way); worst setup +7.1 ps; 27,775 synthesized cells against 19,638; start utilization 57.1% against 53.1%; hold before the tree"
