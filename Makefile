@@ -30,6 +30,7 @@ RTL       := $(sort $(wildcard rtl/*.sv))
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
+PIN_PLACES = flow/$(1)/pin_places.txt
 
 # Inputs of each stage, by level
 SOURCES   = $(RTL) flow/cells/clock_gate.v
@@ -259,6 +260,25 @@ $(BUILD)/flow_classifier/stamp/final.done: $(BUILD)/tree_engine/stamp/final.done
 .PHONY: tree_engine-abstract tree_engine-views
 tree_engine-abstract: $(BUILD)/tree_engine/stamp/abstract.done
 tree_engine-views:    $(BUILD)/tree_engine/stamp/views.done
+
+# ----------------------------------------------------------------------
+# Pin places of the final revision
+# ----------------------------------------------------------------------
+
+# Signal pins of the base's routed level, whatever the revision, into the
+# committed places file that the final revision's pin script reads
+PIN_SOURCE = $(CURDIR)/build/flow/$(1)/final.odb
+
+define PIN_PLACES_TARGETS
+.PHONY: $(1)-pin-places
+$(1)-pin-places:
+	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_places.tcl \
+	  PIN_PLACES_SOURCE=$(call PIN_SOURCE,$(1)) PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1)) \
+	  RUN_LOG_NAME_STEM=6_9_pin_places run
+endef
+
+$(eval $(call PIN_PLACES_TARGETS,tree_engine))
+$(eval $(call PIN_PLACES_TARGETS,flow_classifier))
 
 # ----------------------------------------------------------------------
 # Clock reports and flat timing
