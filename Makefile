@@ -20,13 +20,19 @@ BUILD     := $(CURDIR)/build/flow_final
 RTL       := $(filter-out $(addprefix rtl/,$(notdir $(FINAL_RTL))),$(sort $(wildcard rtl/*.sv))) \
              $(FINAL_RTL)
 SIGNOFF_SUFFIX := _final
+# The pin script of the final revision puts every signal pin at its place
+# in the base's routed level, read from the level's generated places file
+PIN_SCRIPTS     = flow/scripts/frozen_pins.tcl $(call PIN_PLACES,$(1))
 REVISION_ORFS   = VERILOG_FILES='$(abspath $(filter %/clingfish_pkg.sv,$(RTL)) \
-                    $(filter-out %/clingfish_pkg.sv %/clock_gate.sv,$(RTL)) flow/cells/clock_gate.v)'
+                    $(filter-out %/clingfish_pkg.sv %/clock_gate.sv,$(RTL)) flow/cells/clock_gate.v)' \
+                  PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/scripts/frozen_pins.tcl \
+                  PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1))
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
                   SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt
 else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
+PIN_SCRIPTS     = flow/$(1)/pins.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -41,7 +47,7 @@ SETUP     = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_top.tcl \
 FLOORPLAN = $(SETUP) flow/scripts/floorplan_post.tcl \
             flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
             $(wildcard flow/constraints/$(1)_func.sdc)
-PLACE     = $(SETUP) flow/$(1)/pins.tcl flow/scripts/scan_stitch.tcl \
+PLACE     = $(SETUP) $(call PIN_SCRIPTS,$(1)) flow/scripts/scan_stitch.tcl \
             $(wildcard flow/$(1)/place_post.tcl)
 
 # ORFS for one level, working under build/flow/LEVEL
