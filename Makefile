@@ -275,12 +275,20 @@ tree_engine-views:    $(BUILD)/tree_engine/stamp/views.done
 # committed places file that the final revision's pin script reads
 PIN_SOURCE = $(CURDIR)/build/flow/$(1)/final.odb
 
+# Database whose pins the check holds to the base's, place or final
+PIN_CHECK_STAGE ?= place
+
 define PIN_PLACES_TARGETS
-.PHONY: $(1)-pin-places
+.PHONY: $(1)-pin-places $(1)-pin-check
 $(1)-pin-places:
 	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_places.tcl \
 	  PIN_PLACES_SOURCE=$(call PIN_SOURCE,$(1)) PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1)) \
 	  RUN_LOG_NAME_STEM=6_9_pin_places run
+
+$(1)-pin-check:
+	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/checks/check_pin_places.tcl \
+	  CHECK_ODB=$(BUILD)/$(1)/$(PIN_CHECK_STAGE).odb PIN_REFERENCE=$(call PIN_SOURCE,$(1)) \
+	  RUN_LOG_NAME_STEM=3_8_pin_check run
 endef
 
 $(eval $(call PIN_PLACES_TARGETS,tree_engine))
