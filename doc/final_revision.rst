@@ -575,6 +575,61 @@ count was estimated and not built. A decoder mapped for delay (section
 final revision's own build measures its start utilization against the
 54%.
 
+7.4 Pins
+--------
+
+The final revision keeps the base's outlines, ports, pin places and pin
+order at both levels. The base's pin scripts (``flow/LEVEL/pins.tcl``)
+give each group of pins an edge and a range, and the pin placer orders
+the pins inside the range by the netlist. The final revision's netlist
+would therefore move them, as it moved 172 of the partition's pins along
+their edges in run te-f3. The final revision takes each pin's place from
+the base's routed level instead.
+
+``make LEVEL-pin-places`` reads the base's routed database
+(``build/flow/LEVEL/final.odb``) and writes ``flow/LEVEL/pin_places.txt``.
+The file holds the die and, for each signal pin, its direction, edge,
+layer and box in database units, in the order of the pins along each
+edge. Its header names the source database and its SHA-256. The file is
+committed, and it is generated again whenever the base's routed pins
+change. The supply pins are left out, because the grid script of each
+level draws them.
+
+With ``REVISION=final`` the pin hook of the place stage
+(``PRE_IO_PLACEMENT_TCL``) is ``flow/scripts/frozen_pins.tcl`` in place
+of ``pins.tcl``. It places each pin with ``place_pin`` at the centre and
+size of its box. The pins are then FIRM, so the pin placer that follows
+finds no pin to move. The hook stops the stage in the cases listed below.
+
+=======================================  ======================================
+Case                                     Message
+=======================================  ======================================
+port of the netlist without a place      ``port NAME has no place``
+place that names no port                 ``place of NAME names no port``
+pin listed twice                         ``NAME listed twice``
+port direction other than in the file    ``port NAME is INPUT, OUTPUT in the
+                                         file``
+die other than in the file               ``die ... in the file, ... in the
+                                         floorplan``
+database units other than in the file    ``units ... in the file, ... in the
+                                         database``
+placed shape other than its box          ``N pins off their place``
+line of another form                     ``line N is not read``
+=======================================  ======================================
+
+The shape is read back after ``place_pin``, because the command takes
+microns and rounds a box centre that falls on half a database unit. The
+hook and the level's places file are inputs of the final revision's place
+stamp, so a new places file places the pins again. The base revision
+still uses ``pins.tcl``, and its stamps are unchanged.
+
+``make LEVEL-pin-check REVISION=final`` compares the name, layer and box of
+every signal pin and the die of the placed database with the base's
+``final.odb`` and fails on any difference (``PIN_CHECK_STAGE=final`` for
+the routed database). At sign-off, the ``[frozen]`` table of
+``signoff/LEVEL_final.toml`` judges the routed database against the same
+start.
+
 8. Verification
 ===============
 

@@ -144,7 +144,9 @@ is built with `REVISION=final` under `build/flow_final/`. It is judged by
 which include the same locked limits and setup files as the base, add the
 final revision's goals, and hold ports, pins, pin order and outline to
 the base's routed databases in `[frozen]`, so the base must be built
-first. `make signoff REVISION=final` runs the final revision's sign-off.
+first. Its pins are placed from `flow/LEVEL/pin_places.txt`, the base's
+routed pin places (`doc/final_revision.rst` section 7.4). `make signoff
+REVISION=final` runs the final revision's sign-off.
 
 ## Use
 
@@ -169,6 +171,8 @@ Other targets:
 | `make LEVEL-scan` | shift simulation through every chain of the final netlist |
 | `make LEVEL-targets` | outline, utilization, channels, macros, pins, layers, chains and SLVT share of the final database |
 | `make four-state` | short Icarus run in which no control output may be unknown after reset |
+| `make LEVEL-pin-places` | the signal pins of the base's routed level (`build/flow/LEVEL/final.odb`) into the committed `flow/LEVEL/pin_places.txt`, from which the final revision places its pins |
+| `make LEVEL-pin-check REVISION=final` | layer and box of every signal pin of the final revision's placed level, or of its routed level with `PIN_CHECK_STAGE=final`, against the base's routed level |
 | `make flow_classifier-power-sources` | the bump feed points of `signoff/flow_classifier.power.toml` from the top's M9 straps |
 | `make images` | the routed pictures in `doc/images/` |
 | `make handoff` | GDS, netlist, SPEF and SDCs of both levels and the partition's LEF and Liberty at three corners, in `build/handoff/REVISION/` |
