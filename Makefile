@@ -59,6 +59,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
 
+# The top is floorplanned and placed on the partition's views from its
+# clock tree database (early/), so that it can start while the partition
+# routes. From its own tree on, it reads the views of the routed partition.
+# Both are set ahead of the levels, because each level's recipes are
+# expanded where it is defined, and REVISION_TOP names the early views.
+ENGINE_VIEWS = $(BUILD)/tree_engine
+EARLY_VIEWS  = $(BUILD)/tree_engine/early
+
 # The check fails on unstitched chains. SCAN_STITCHED=0 marks them as not
 # yet required, as in ci-flow, until stitching joins the flow.
 SCAN_STITCHED ?= 1
@@ -179,12 +187,6 @@ $(1)-cts:   $(BUILD)/$(1)/stamp/cts.done
 $(1)-route: $(BUILD)/$(1)/stamp/route.done
 $(1)-final: $(BUILD)/$(1)/stamp/final.done
 endef
-
-# The top is floorplanned and placed on the partition's views from its
-# clock tree database (early/), so that it can start while the partition
-# routes. From its own tree on, it reads the views of the routed partition.
-ENGINE_VIEWS = $(BUILD)/tree_engine
-EARLY_VIEWS  = $(BUILD)/tree_engine/early
 
 $(eval $(call BACKEND,tree_engine,,))
 # The top's repair hooks raise the buffer cap and free the delay cells
