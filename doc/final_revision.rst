@@ -630,6 +630,17 @@ the routed database). At sign-off, the ``[frozen]`` table of
 ``signoff/LEVEL_final.toml`` judges the routed database against the same
 start.
 
+The committed places files were generated from the routed databases of
+run ms-1. Both levels of the final revision were then built through
+placement with the hook (``make REVISION=final flow_classifier-place``,
+which builds the partition to its clock tree and abstract on the way).
+``LEVEL-pin-check`` found every signal pin of both placed databases on
+its base layer and box, 203 in the partition and 190 at the top. It
+failed on copies of the placed databases in which one pin
+(``vector_features[0]``, ``verdict_valid``) had been moved 0.096 um along
+its edge. The final revision's levels were not routed with the hook, so
+the ``[frozen]`` check of sign-off has not yet judged them.
+
 8. Verification
 ===============
 

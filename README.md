@@ -91,7 +91,10 @@ Open:
   model and bench pass the final revision's bench and goals, and its
   partition is routed in the base's outline (te-f3), where the
   decode-first stage misses the stage path by 49.2 ps at SS and the pins
-  moved against the base; its top is not built
+  moved against the base. The final revision now places every pin where
+  the base's routed levels have it, and both levels match the base at
+  placement (`doc/final_revision.rst` section 7.4). Its top is placed but
+  not routed
 - counter saturation (FR-15) has no bench run, since it needs about
   262,000 triggers
 
