@@ -20,16 +20,23 @@ BUILD     := $(CURDIR)/build/flow_final
 RTL       := $(filter-out $(addprefix rtl/,$(notdir $(FINAL_RTL))),$(sort $(wildcard rtl/*.sv))) \
              $(FINAL_RTL)
 SIGNOFF_SUFFIX := _final
+# The pin script of the final revision puts every signal pin at its place
+# in the base's routed level, read from the level's generated places file
+PIN_SCRIPTS     = flow/scripts/frozen_pins.tcl $(call PIN_PLACES,$(1))
 REVISION_ORFS   = VERILOG_FILES='$(abspath $(filter %/clingfish_pkg.sv,$(RTL)) \
-                    $(filter-out %/clingfish_pkg.sv %/clock_gate.sv,$(RTL)) flow/cells/clock_gate.v)'
+                    $(filter-out %/clingfish_pkg.sv %/clock_gate.sv,$(RTL)) flow/cells/clock_gate.v)' \
+                  PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/scripts/frozen_pins.tcl \
+                  PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1))
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
                   SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt
 else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
+PIN_SCRIPTS     = flow/$(1)/pins.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
+PIN_PLACES = flow/$(1)/pin_places.txt
 
 # Inputs of each stage, by level
 SOURCES   = $(RTL) flow/cells/clock_gate.v
@@ -40,7 +47,7 @@ SETUP     = flow/common.mk flow/$(1)/config.mk flow/scripts/synth_top.tcl \
 FLOORPLAN = $(SETUP) flow/scripts/floorplan_post.tcl \
             flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
             $(wildcard flow/constraints/$(1)_func.sdc)
-PLACE     = $(SETUP) flow/$(1)/pins.tcl flow/scripts/scan_stitch.tcl \
+PLACE     = $(SETUP) $(call PIN_SCRIPTS,$(1)) flow/scripts/scan_stitch.tcl \
             $(wildcard flow/$(1)/place_post.tcl)
 
 # ORFS for one level, working under build/flow/LEVEL
@@ -51,6 +58,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        $(REVISION_ORFS) $(if $(filter flow_classifier,$(1)),$(REVISION_TOP))
 
 RESULTS = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# The top is floorplanned and placed on the partition's views from its
+# clock tree database (early/), so that it can start while the partition
+# routes. From its own tree on, it reads the views of the routed partition.
+# Both are set ahead of the levels, because each level's recipes are
+# expanded where it is defined, and REVISION_TOP names the early views.
+ENGINE_VIEWS = $(BUILD)/tree_engine
+EARLY_VIEWS  = $(BUILD)/tree_engine/early
 
 # The check fails on unstitched chains. SCAN_STITCHED=0 marks them as not
 # yet required, as in ci-flow, until stitching joins the flow.
@@ -173,12 +188,6 @@ $(1)-route: $(BUILD)/$(1)/stamp/route.done
 $(1)-final: $(BUILD)/$(1)/stamp/final.done
 endef
 
-# The top is floorplanned and placed on the partition's views from its
-# clock tree database (early/), so that it can start while the partition
-# routes. From its own tree on, it reads the views of the routed partition.
-ENGINE_VIEWS = $(BUILD)/tree_engine
-EARLY_VIEWS  = $(BUILD)/tree_engine/early
-
 $(eval $(call BACKEND,tree_engine,,))
 # The top's repair hooks raise the buffer cap and free the delay cells
 # (repair_cap.tcl), and global route keeps the clock nets on M5 to M7
@@ -259,6 +268,33 @@ $(BUILD)/flow_classifier/stamp/final.done: $(BUILD)/tree_engine/stamp/final.done
 .PHONY: tree_engine-abstract tree_engine-views
 tree_engine-abstract: $(BUILD)/tree_engine/stamp/abstract.done
 tree_engine-views:    $(BUILD)/tree_engine/stamp/views.done
+
+# ----------------------------------------------------------------------
+# Pin places of the final revision
+# ----------------------------------------------------------------------
+
+# Signal pins of the base's routed level, whatever the revision, into the
+# committed places file that the final revision's pin script reads
+PIN_SOURCE = $(CURDIR)/build/flow/$(1)/final.odb
+
+# Database whose pins the check holds to the base's, place or final
+PIN_CHECK_STAGE ?= place
+
+define PIN_PLACES_TARGETS
+.PHONY: $(1)-pin-places $(1)-pin-check
+$(1)-pin-places:
+	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_places.tcl \
+	  PIN_PLACES_SOURCE=$(call PIN_SOURCE,$(1)) PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1)) \
+	  RUN_LOG_NAME_STEM=6_9_pin_places run
+
+$(1)-pin-check:
+	$(call ORFS,$(1)) RUN_SCRIPT=$(CURDIR)/flow/checks/check_pin_places.tcl \
+	  CHECK_ODB=$(BUILD)/$(1)/$(PIN_CHECK_STAGE).odb PIN_REFERENCE=$(call PIN_SOURCE,$(1)) \
+	  RUN_LOG_NAME_STEM=3_8_pin_check run
+endef
+
+$(eval $(call PIN_PLACES_TARGETS,tree_engine))
+$(eval $(call PIN_PLACES_TARGETS,flow_classifier))
 
 # ----------------------------------------------------------------------
 # Clock reports and flat timing

@@ -91,7 +91,10 @@ Open:
   model and bench pass the final revision's bench and goals, and its
   partition is routed in the base's outline (te-f3), where the
   decode-first stage misses the stage path by 49.2 ps at SS and the pins
-  moved against the base; its top is not built
+  moved against the base. The final revision now places every pin where
+  the base's routed levels have it, and both levels match the base at
+  placement (`doc/final_revision.rst` section 7.4). Its top is placed but
+  not routed
 - counter saturation (FR-15) in CI starts from counters deposited near
   0xFFFF, because 65,535 vectors in one engine take about 2.1 ms of
   simulated time. `make final-saturation-from-zero` counts the engine
@@ -148,7 +151,9 @@ is built with `REVISION=final` under `build/flow_final/`. It is judged by
 which include the same locked limits and setup files as the base, add the
 final revision's goals, and hold ports, pins, pin order and outline to
 the base's routed databases in `[frozen]`, so the base must be built
-first. `make signoff REVISION=final` runs the final revision's sign-off.
+first. Its pins are placed from `flow/LEVEL/pin_places.txt`, the base's
+routed pin places (`doc/final_revision.rst` section 7.4). `make signoff
+REVISION=final` runs the final revision's sign-off.
 
 ## Use
 
@@ -177,6 +182,8 @@ Other targets:
 | `make final-saturation` | the final revision's bench in a wrapper that deposits counter values near 0xFFFF, run `saturation` (`build/final_saturation/run.log`) |
 | `make final-saturation-from-zero` | the same run with the engine counters counted from zero to the limit, about 90 s (`run_from_zero.log`) |
 | `make four-state` | short Icarus run in which no control output may be unknown after reset |
+| `make LEVEL-pin-places` | the signal pins of the base's routed level (`build/flow/LEVEL/final.odb`) into the committed `flow/LEVEL/pin_places.txt`, from which the final revision places its pins |
+| `make LEVEL-pin-check REVISION=final` | layer and box of every signal pin of the final revision's placed level, or of its routed level with `PIN_CHECK_STAGE=final`, against the base's routed level |
 | `make flow_classifier-power-sources` | the bump feed points of `signoff/flow_classifier.power.toml` from the top's M9 straps |
 | `make images` | the routed pictures in `doc/images/` |
 | `make handoff` | GDS, netlist, SPEF and SDCs of both levels and the partition's LEF and Liberty at three corners, in `build/handoff/REVISION/` |
