@@ -26,7 +26,15 @@ PIN_SCRIPTS     = flow/scripts/frozen_pins.tcl $(call PIN_PLACES,$(1))
 REVISION_ORFS   = VERILOG_FILES='$(abspath $(filter %/clingfish_pkg.sv,$(RTL)) \
                     $(filter-out %/clingfish_pkg.sv %/clock_gate.sv,$(RTL)) flow/cells/clock_gate.v)' \
                   PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/scripts/frozen_pins.tcl \
-                  PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1))
+                  PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,$(1)) \
+                  $(if $(filter tree_engine,$(1)),$(FINAL_PARTITION))
+# The stage path of the final revision ended at -0.2 ps at global route with
+# repair aimed at 0 ps, behind an AOI22x1 into an SRAM address pin at 145 ps
+# of slew and a threshold bit of 29 loads (run te-f4). Repair in the
+# partition aims 40 ps higher, which the route's loss of about 8 ps after
+# the tree (te-f3) leaves standing. The setting joins the stamps.
+FINAL_PARTITION = SETUP_SLACK_MARGIN=40
+REVISION_STAMP  = $(FINAL_PARTITION)
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
                   SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt
 else ifeq ($(REVISION),base)
@@ -90,7 +98,7 @@ define STAMP
 $(BUILD)/$(1)/stamp/$(2).hash: $(4) FORCE
 	@mkdir -p $$(@D)
 	@tmp=$$$$(mktemp) && \
-	  { cat $(3) $(4) $$(SDC_FILE) /dev/null; echo '$$(DONT_USE_CELLS) $$(SDC_FILE)'; } \
+	  { cat $(3) $(4) $$(SDC_FILE) /dev/null; echo '$$(DONT_USE_CELLS) $$(SDC_FILE)$$(REVISION_STAMP)'; } \
 	  | sha256sum > $$$$tmp && \
 	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
