@@ -215,8 +215,13 @@ $(eval $(call BACKEND,flow_classifier,ENGINE_VIEWS=$(ENGINE_VIEWS) $(TOP_REPAIR)
 # report and GDS. The base results stay as they are, and the level's
 # final.* links move to the ECO's results. The typical corner is loaded
 # because sign-off judges clock-pin slew there.
-# Arguments: level, ECO script, extra ORFS settings.
 ECO_DIR = $(BUILD)/$(1)/results/asap7/$(1)/eco
+
+# The top's ECO repairs on sign-off's own extraction of the routed level,
+# run here alone, with the level's final.* links set back to the routed
+# database first. Arguments: level, ECO script, extra ORFS settings, and
+# anything as a fourth to take sign-off's extraction.
+ECO_PARASITICS = $(BUILD)/$(1)/eco_parasitics
 
 define ECO_STAGE
 $(call STAMP,$(1),eco,$(call SETUP,$(1)) flow/scripts/set_rc.tcl $(2) flow/scripts/eco_route.tcl \
@@ -224,8 +229,11 @@ $(call STAMP,$(1),eco,$(call SETUP,$(1)) flow/scripts/set_rc.tcl $(2) flow/scrip
 
 $(BUILD)/$(1)/stamp/eco.done: $(BUILD)/$(1)/stamp/eco.hash
 	rm -f $(call ECO_DIR,$(1))/6_1_fill.odb $(call ECO_DIR,$(1))/6_1_fill.sdc
+	$$(foreach view,odb gds v spef,ln -sf results/asap7/$(1)/base/6_final.$$(view) \
+	  $(BUILD)/$(1)/final.$$(view) &&) true
+	$(if $(4),signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml --only parasitics --out $(call ECO_PARASITICS,$(1)))
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco CORNERS='slow typical fast' ECO_SOURCE=$(call RESULTS,$(1)) \
-	  RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=6_0_eco run
+	  ECO_PARASITICS=$(call ECO_PARASITICS,$(1))/parasitics RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=6_0_eco run
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco do-gds
 	$$(foreach view,odb gds v spef,ln -sf results/asap7/$(1)/eco/6_final.$$(view) \
@@ -237,7 +245,7 @@ $(1)-eco: $(BUILD)/$(1)/stamp/eco.done
 endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
-$(eval $(call ECO_STAGE,flow_classifier,flow/flow_classifier/eco.tcl,ENGINE_VIEWS=$(ENGINE_VIEWS)))
+$(eval $(call ECO_STAGE,flow_classifier,flow/flow_classifier/eco.tcl,ENGINE_VIEWS=$(ENGINE_VIEWS),signoff))
 
 # ----------------------------------------------------------------------
 # Views of the partition
@@ -321,7 +329,9 @@ $(1)-clocks:
 endef
 
 $(eval $(call CLOCKS,tree_engine,))
-$(eval $(call CLOCKS,flow_classifier,ENGINE_VIEWS=$(ENGINE_VIEWS)))
+# After an ECO, the top's clocks are read from the ECO's database
+$(eval $(call CLOCKS,flow_classifier,ENGINE_VIEWS=$(ENGINE_VIEWS) \
+  $(if $(wildcard $(BUILD)/flow_classifier/stamp/eco.done),FLOW_VARIANT=eco)))
 
 # Liberty files of one corner, as ORFS lists them for the top, without the
 # partition's view
@@ -481,6 +491,7 @@ signoff:
 	   $(call TIMED,$(MAKE) -k tree_engine-clocks tree_engine-targets tree_engine-scan four-state,tree_engine own checks); } \
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
+	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
 	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); \
 	 wait

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Long links and slews on the routed top
+# eco.tcl    Last slack and slew misses on the routed top
 # ----------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -12,9 +12,13 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 source $::env(FASTROUTE_TCL)
 
+# Sign-off's own extraction of the routed top, one file a corner, so that
+# repair sees the slews and slacks that sign-off judged
+set spef_names [dict create slow SS typical TT fast FF]
 proc read_parasitics {} {
+  global spef_names
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+    read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $spef_names $corner].spef
   }
 }
 
@@ -25,7 +29,9 @@ proc report_slack { label } {
 
 read_parasitics
 report_slack "before"
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_check_types -max_slew -violators
 
 remove_fillers
 global_route -start_incremental
@@ -36,26 +42,22 @@ eco_snapshot
 # Repair
 # ----------------------------------------------------------------------
 
-# The scan inputs of the northern partitions run 390 um from the south
-# edge. Their last stretch reached the partition pins at 584 ps of slew,
-# since a partition pin carries no slew limit of its own, and their setup
-# at SS missed by 54 ps (run fc-f3). Sign-off's limit of 320 ps is set on
-# every pin, so repair buffers such stretches, and setup and hold repair
-# follow on the extracted parasitics.
-set_max_transition 320 [current_design]
-
 # The resizer refuses repair until it has made an estimate of its own, so
 # the whole design is estimated once and the extraction read over it
 estimate_parasitics -placement
 read_parasitics
 
+# The top was placed and routed with a slew margin of 25%, so what is
+# left over 288 ps comes from routes longer than global route had them
+# (run fc-f3: 380 ps at ring_out_data[5], 337 ps at a partition pin). A
+# margin of 10% takes those and leaves the rest of the routing alone.
 source $::env(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
-repair_design -slew_margin 20 -verbose
-repair_timing -setup -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 5 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 report_slack "after repair"
-report_checks -path_delay max -corner slow -group_path_count 3 -format end
-report_checks -path_delay min -corner fast -group_path_count 3 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # ----------------------------------------------------------------------
 # Legalization and routing

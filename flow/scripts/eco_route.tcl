@@ -41,12 +41,14 @@ proc eco_route {} {
   check_placement -verbose
 
   set changed {}
+  set eco_moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [dict exists $eco_placed $name]
          && [dict get $eco_placed $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
       continue
     }
+    lappend eco_moved $name
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
@@ -61,13 +63,60 @@ proc eco_route {} {
       lappend changed $net
     }
   }
-  set changed [lsort -unique $changed]
+
+  # Pins beside a new or moved cell can lose their access points while
+  # their old wires stand, and the router then stops with DRT-1231 on a
+  # net that the ECO never touched (run fc-eco1). The signal nets of the
+  # cells that touch a changed cell's rows within 1 um of it are routed
+  # again as well.
+  set halo [$block getDbUnitsPerMicron]
+  set bin  [expr { 10 * [$block getDbUnitsPerMicron] }]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for { set x [expr { [$box xMin] / $bin }] } { $x <= [$box xMax] / $bin } { incr x } {
+      for { set y [expr { [$box yMin] / $bin }] } { $y <= [$box yMax] / $bin } { incr y } {
+        dict lappend bins "$x $y" $inst
+      }
+    }
+  }
+  set neighbours {}
+  foreach name $eco_moved {
+    set box  [[$block findInst $name] getBBox]
+    set xlow [expr { [$box xMin] - $halo }]
+    set xhigh [expr { [$box xMax] + $halo }]
+    set ylow [$box yMin]
+    set yhigh [$box yMax]
+    for { set x [expr { $xlow / $bin }] } { $x <= $xhigh / $bin } { incr x } {
+      for { set y [expr { $ylow / $bin }] } { $y <= $yhigh / $bin } { incr y } {
+        if { ![dict exists $bins "$x $y"] } {
+          continue
+        }
+        foreach other [dict get $bins "$x $y"] {
+          set obox [$other getBBox]
+          if { [$obox xMax] < $xlow || [$obox xMin] > $xhigh
+               || [$obox yMax] < $ylow || [$obox yMin] > $yhigh } {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+              lappend neighbours $net
+            }
+          }
+        }
+      }
+    }
+  }
+  set neighbours [lsort -unique $neighbours]
+
+  set changed [lsort -unique [concat $changed $neighbours]]
   foreach net $changed {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [llength $changed] nets to route again"
+  puts "eco: [llength $changed] nets to route again, [llength $neighbours] of them beside changed cells"
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
