@@ -487,12 +487,12 @@ signoff:
 	rm -f $(TIMES)
 	@$(call TIMED,$(MAKE) tree_engine-final,tree_engine to GDS)
 	@$(call TIMED,$(MAKE) tree_engine-views,tree_engine views)
-	@{ $(call TIMED,signoff run signoff/tree_engine$(SIGNOFF_SUFFIX).toml --out $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX),signoff tree_engine); \
+	@{ $(call TIMED,signoff run signoff/tree_engine$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX),signoff tree_engine); \
 	   $(call TIMED,$(MAKE) -k tree_engine-clocks tree_engine-targets tree_engine-scan four-state,tree_engine own checks); } \
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
-	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
+	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); \
 	 wait
 	! grep -q "exit [1-9]" $(TIMES)
@@ -502,6 +502,8 @@ signoff:
 # ----------------------------------------------------------------------
 
 SIGNOFF_OUT = $(CURDIR)/build/signoff
+# Flags of both levels' sign-off in make signoff, for example --record
+SIGNOFF_FLAGS ?=
 
 ci: ci-model ci-signoff final-saturation ci-flow ci-early
 
