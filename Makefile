@@ -472,9 +472,10 @@ final-saturation-build:
 # Sign-off
 # ----------------------------------------------------------------------
 
-# Every level from its sources to GDS, the sign-off command at each level,
-# then the project's own checks. The partition's sign-off and checks run
-# beside the top's back end once the partition's views are written. Each
+# Every level from its sources to GDS, the top's ECO, the sign-off command
+# at each level and the project's own checks. The partition's sign-off and
+# checks run beside the top's back end once the partition's views are
+# written, and the top's checks beside its sign-off. Each
 # step's wall time and exit status go to times.txt, a failed step does not
 # stop the later ones, and the target fails at the end if any step failed.
 TIMES = $(SIGNOFF_OUT)/times$(SIGNOFF_SUFFIX).txt
@@ -492,8 +493,9 @@ signoff:
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
+	 $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks) \
+	   > $(SIGNOFF_OUT)/flow_classifier_checks$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
-	 $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); \
 	 wait
 	! grep -q "exit [1-9]" $(TIMES)
 
