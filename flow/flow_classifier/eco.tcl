@@ -53,17 +53,7 @@ read_parasitics
 # margin of 10% takes those and leaves the rest of the routing alone.
 source $::env(PROJECT_ROOT)/flow/scripts/hold_cells.tcl
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-
-# Flat timing read a scan link into engine 3 41 ps worse than the views
-# did (run fc-f3: -9.2 ps against +31.9 ps), at only 32 ps of slew at the
-# pin, so the views' scalar setup does not hold for every path into a
-# partition. Setup repair therefore holds paths into the partitions to
-# 45 ps more, through the clock uncertainty at their clock pins, which
-# returns to the clock's own afterwards.
-set engine_clock_pins [get_pins -of_objects [get_cells u_engine*] -filter "name == clk"]
-set_clock_uncertainty -setup 75 $engine_clock_pins
 repair_timing -setup -setup_margin 5 -verbose
-unset_clock_uncertainty -setup $engine_clock_pins
 repair_timing -hold -hold_margin 8 -verbose
 report_slack "after repair"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
