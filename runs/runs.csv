@@ -31,3 +31,7 @@ te-f3,tree_engine,0d44661,final,-0.049,-0.368,0.005,0,0,3194,"final revision (de
 ms-1,flow_classifier,1b4354c,final,-0.054,-0.072,0.001,0,0,1938,"first whole make signoff from a clean checkout (8f6a5f6, top fixes to 1b4354c pulled before the top); partition SIGNOFF PASS; top fails setup on two scan links into engine 3 and one slew of 323.7 ps; IR 1.56% / 1.50%; DRC clean; flat timing fails setup on the same links"
 fc-eco1,flow_classifier,5623c38,eco,,,,,,,"top ECO on ms-1: scan link into engine 3 met at +19.6 ps in its own timing (304 buffers, 13 hold cells); detailed route stopped with DRT-1231 on an untouched flop's SE pin; no database written"
 te-e4,tree_engine,f1f3299,place,0.000,0.000,-0.023,,,9393,"final revision, syndrome-select stage: stage path +10.2 ps SS at placement (decode-first -160.8 ps placed the same way); worst setup +7.1 ps; 27,775 synthesized cells against 19,638; start utilization 57.1% against 53.1%; hold before the tree"
+fc-f3,flow_classifier,18a9fd9,final,-0.030,-0.100,-0.015,0,,,"top with the 320 ps design-wide slew limit (binds at the partition pins); scan links met (u_engine3/scan_in[0] 116 ps of slew at GRT); sign-off stopped in DRC: 4 slews over 320 ps, setup -30.4 ps at dispatch clock-gate enables, hold -15.1 ps at FF on record SRAM write data; flat timing -9.2 ps setup into engine 3, hold out of partitions 28.8 ps apart"
+te-f4,tree_engine,8538ce2,grt,-0.0002,,,0,,,"final revision, syndrome-select stage with base pin places: stage path +1.6 ps after the tree, -0.2 ps at global route with repair aimed at 0 ps; weak drivers on the path (AOI22x1 into an SRAM address at 145 ps)"
+te-f5,tree_engine,06775eb,grt,0.034,,,0,,,"final revision, repair aimed at 40 ps (SETUP_SLACK_MARGIN for the final partition): stage path +34.3 ps at SS at global route; detailed route not finished in this run"
+fc-eco2,flow_classifier,456f586,eco,,,,,0,,"top ECO on fc-f3 with sign-off's extraction: 22 slew buffers, 1 hold cell, clock-gate enables met; routed with no violation and no DRT-1231; stopped before writing its database because eco.tcl was edited during the run"

@@ -122,7 +122,7 @@ after the tree use estimated parasitics.
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench |
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
 | SRAM macros | 60 planned | 68 at depth 16 | `runs/cell_count.rst` |
-| partition outline | 2:1 at 54% for the final revision | 181.98 x 90.99 um; base 51.2% at its start, final revision 56.5% routed | te-f2, te-f3 |
+| partition outline | 2:1 at 54% for the final revision | 181.98 x 90.99 um; base 51.2% at its start; final revision 57.1% at its start with the syndrome-select stage, a miss of 3.1 points | te-f2, te-e4 |
 | channels between partitions | at most 12 um | 10.24 to 10.29 um | ms-1 |
 | SLVT share | at most 35% | 0% at both levels | te-f2, fc-f2 |
 | static IR drop | 1% partition, 2% top | partition 0.37% and 0.40%; top 1.56% and 1.50% | te-f2, ms-1 |
@@ -136,7 +136,7 @@ after the tree use estimated parasitics.
 | final revision, single-bit errors | corrected, verdict unchanged | every position of both word kinds, 0 changed verdicts | final bench |
 | final revision, double-bit errors | verdict unknown, counted | 71 cases and an 80-vector burst, all unknown and counted | final bench |
 | final revision, error counters | saturate at 0xFFFF | five counters held at 0xFFFF for 16 vectors or 3 record errors past the limit, counted up from a deposit | saturation run |
-| final revision, stage path | 1.0 GHz | -49.2 ps at SS after route (decode first) | te-f3 |
+| final revision, stage path | 1.0 GHz | +34.3 ps at SS at global route (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route | te-f5, te-f3 |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
