@@ -191,6 +191,23 @@ final revision stay open until that revision is built.
        mapped for delay in a pass of its own and the SRAMs clocked from
        the taps, so that no hold buffer sits on the address segment, the
        routed partition meets it with 165.0 ps (te-f2)
+   * - DR-13
+     - The partition's timing views carry no slew limit at their pins, and
+       their scalar checks and arcs are taken at the top for every path
+       across the boundary. A 390 um scan link reached engine 3 at 584 ps
+       and read 229 ps worse in flat timing than on the views (ms-1).
+     - serious
+     - The top's constraints set the kit's 320 ps limit on the whole
+       design, so that it binds at the partition pins (specification
+       section 5.6, commit 18a9fd9), and the top's ECO repairs what
+       routing leaves over it on sign-off's own extraction.
+     - Sign-off of the top and ``make flat-timing``, which compares flat
+       timing with the views within 25 ps.
+     - the link reaches the pin at 116 ps at global route (fc-f3); flat
+       timing still reads a scan link into engine 3 41 ps worse than the
+       views at 32 ps of slew, and hold out of the partitions 28.8 ps
+       worse, so the views' arcs themselves differ from the netlist
+       (fc-f3); open
 
 2. Second review
 ================
