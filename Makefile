@@ -236,6 +236,7 @@ $(BUILD)/$(1)/stamp/eco.done: $(BUILD)/$(1)/stamp/eco.hash
 	  ECO_PARASITICS=$(call ECO_PARASITICS,$(1))/parasitics RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=6_0_eco run
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco do-gds
+	cp $(call ECO_DIR,$(1))/6_1_fill.sdc $(call ECO_DIR,$(1))/6_final.sdc
 	$$(foreach view,odb gds v spef,ln -sf results/asap7/$(1)/eco/6_final.$$(view) \
 	  $(BUILD)/$(1)/final.$$(view) &&) true
 	cp $$< $$@
@@ -493,7 +494,7 @@ signoff:
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
-	 $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks) \
+	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); } \
 	   > $(SIGNOFF_OUT)/flow_classifier_checks$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 wait
