@@ -37,19 +37,23 @@ as a goal are derived in `doc/specification.rst` sections 7.1 and 7.4:
 | `tree_engine` | 181.98 x 90.99 um | 16,558 um2 |
 | `flow_classifier` | 294.84 x 403.65 um | 119,012 um2 |
 
-The design is not signed off and the base is not released. The first
-whole `make signoff` from a clean checkout (run ms-1, `runs/ms-1.rst`,
-started at commit 8f6a5f6 and taking the top's fixes up to 1b4354c
-before the top's stages) gave SIGNOFF PASS for the partition and
-SIGNOFF FAIL for the top on two items only: setup misses by 54.5 ps at
-SS on the two scan links from the south edge into the northern partition,
-and one pin on such a link has 323.7 ps of slew against 320. Flat timing
-fails on the same links. Everything else of the top passes, among it
-equivalence, DRC, LVS, routing and IR drop (1.56% and 1.50%). The top's
-ECO (fc-eco1) met the links in its own timing and stopped in detailed
-routing. The fix at the cause is a slew limit on the partitions' pins in
-the top's constraints, which needs a run of the top from placement. Every
-open item stands in `signoff/pending` with its figure.
+The design is not signed off and the base is not released. The second
+whole `make signoff` from a clean checkout (run ms-2, `runs/ms-2.rst`,
+cloned at commit 18a9fd9, with the top's ECO stage and the recipe's fixes
+of commits up to ca4a77f pulled before they ran) gave SIGNOFF PASS for
+the partition, with the figures of run te-f2 in `runs/signoff.csv`. The
+top, with the 320 ps slew limit now binding at the partition pins and its
+ECO on sign-off's own extraction, meets setup and hold at every corner;
+it gives SIGNOFF FAIL on one item only, the slew of two output ports of
+the register ring (ring_out_data[5] at 380 ps and ring_out_data[1] at
+326.5 ps against 320 ps), whose routes the ECO's repair judged by their
+shorter placement estimate. The project's flat timing still differs from the
+top's timing on the partition's views by more than the 25 ps of
+specification section 5.6: the views read a scan link into engine 3
+26.7 ps better and hold out of the partitions 28.8 ps better than both
+levels' netlists do, and that link misses by 9.9 ps in flat timing
+(ms-2). Every open item stands in
+`signoff/pending` with its figure and cause.
 
 Closed:
 - specification, interface, integration notes, review tables of both
@@ -76,25 +80,37 @@ Closed:
 - the top's scan chains: each engine's chain first, then the top's
   segment, so the partitions' scan inputs match the RTL
 - a gap of 1.34 um between the stacked record SRAMs; the top routes with
-  no violation (fc-f2, ms-1)
+  no violation (fc-f2, ms-1, ms-2)
+- the kit's 320 ps slew limit on the whole top, binding at the partition
+  pins: the scan link into engine 3 reaches its pin at 116 ps against
+  584 ps (fc-f3)
+- the top's ECO stage (`make flow_classifier-eco`, part of `make
+  signoff`): repair on sign-off's own extraction, routed again with the
+  nets beside every changed cell, with no violation and no DRT-1231
+  (ms-2)
 - CI: model tests, lock, design, bench, coverage, mutants, `--early` at
-  both levels, the partition's flow through placement with its check
+  both levels, the partition's flow through placement with its check,
+  the final revision's bench and saturation run
 
 Open:
-- the top's setup on the two scan links into the northern partition
-  (-54.5 ps), one slew of 323.7 ps, and flat timing on the same links
-  (ms-1); the ECO stage `make flow_classifier-eco` stopped in routing
-  (fc-eco1)
-- the base release, which follows SIGNOFF PASS at both levels
+- the top's slew at two output ports of the register ring, 380 ps and
+  326.5 ps against 320 ps (ms-2)
+- flat timing against the views (ms-2, fc-f3): the partition's views
+  carry one table per arc, which appears to come from the late analysis,
+  so the top reads paths out of a partition about 30 ps late for hold,
+  and a scan link into engine 3 41 ps better for setup
+- the base release, which follows sign-off at both levels
 - the final revision (SEC-DED node words): specified and reviewed
   (`doc/final_revision.rst`, `doc/design_review.rst` section 3); its RTL,
-  model and bench pass the final revision's bench and goals, and its
-  partition is routed in the base's outline (te-f3), where the
-  decode-first stage misses the stage path by 49.2 ps at SS and the pins
-  moved against the base. The final revision now places every pin where
-  the base's routed levels have it, and both levels match the base at
-  placement (`doc/final_revision.rst` section 7.4). Its top is placed but
-  not routed
+  model and bench pass the final revision's bench and goals. The stage is
+  now built in the syndrome-select form, proved equal to the decode-first
+  form (`tb/final/unit/stage_equivalence.sh`), and meets the stage path
+  with +34.3 ps at SS at global route with repair aimed at 40 ps (te-f5);
+  its routed partition is not yet signed off. It starts at 57.1%
+  utilization against the 54% for which the outline was sized. It places
+  every pin where the base's routed levels have it, and both levels match
+  the base at placement (`doc/final_revision.rst` section 7.4). Its top
+  is placed but not routed
 - counter saturation (FR-15) in CI starts from counters deposited near
   0xFFFF, because 65,535 vectors in one engine take about 2.1 ms of
   simulated time. `make final-saturation-from-zero` counts the engine
@@ -105,9 +121,10 @@ Open:
 
 The table gives each target of the statement of work against the latest
 measured figure, with the run that produced it. The RTL is the frozen RTL
-of e6b8a63. te-f2 used the flow of cc41734, ms-1 that of 1b4354c, and
-te-f3 the final revision's RTL of 0d44661 with the partition flow of
-te-f2. Sign-off
+of e6b8a63. te-f2 used the flow of cc41734, ms-1 that of 1b4354c, ms-2
+that of 18a9fd9 with the ECO stage of c2b52f4, te-f3 the final
+revision's RTL of 0d44661, and te-f5 its syndrome-select RTL with the
+flow of 06775eb. Sign-off
 figures are extracted and judged by `signoff`; figures at placement or
 after the tree use estimated parasitics.
 
@@ -115,9 +132,9 @@ after the tree use estimated parasitics.
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz | SIGNOFF PASS, setup +12.1 ps (a vector input), stage path +165.0 ps | te-f2 |
 | hold, partition | 0 ps at SS and FF | +22.8 ps at SS, +6.1 ps at FF | te-f2 |
-| core clock at SS, top | 1.0 GHz | setup -54.5 ps on two scan links into engine 3; every other path met | ms-1 |
-| hold, top | 0 ps at SS and FF | +17.4 ps at SS, +0.8 ps at FF, scan inputs included | ms-1 |
-| flat timing | both levels together | hold +17.4 ps at SS, +0.8 ps at FF; setup -282.8 ps on the same scan links | ms-1 |
+| core clock at SS, top | 1.0 GHz | setup met in both modes at every corner after the ECO | ms-2 |
+| hold, top | 0 ps at SS and FF | met in both modes at every corner, scan inputs included | ms-2 |
+| flat timing | both levels together | hold +20.2 ps at SS, +5.6 ps at FF; setup -9.9 ps on a scan link into engine 3; views and netlists 26.0 to 28.8 ps apart on hold across the boundary | ms-2 |
 | trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench |
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench |
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
@@ -129,7 +146,7 @@ after the tree use estimated parasitics.
 | power at SS, workload | none | partition 49.75 mW; top 212.6 mW, partitions included | te-f2, ms-1 |
 | clock slew at TT | 60 ps | partition 24.5 ps; top 27.0 ps | te-f2, ms-1 |
 | port-register skew | 50 ps | partition 30.7 ps; top 21.7 ps | te-f2, ms-1 |
-| full scan | every flop | every flop on a chain; shift simulation passes the partition's three chains and the top's nine on the final netlists | te-f2, ms-1 |
+| full scan | every flop | every flop on a chain; shift simulation passes the partition's three chains and the top's nine on the final netlists | te-f2, ms-2 |
 | coverage | 90% of lines and branches | 99.3% and 99.1% (partition), 97.3% and 95.9% (top) | te-f2, bench |
 | mutants | 26 of 30, 14 of 20 | partition 28 of 30, 16 of 20; top 26 of 30, 19 of 20 | te-f2, bench |
 | bench time | 40 s | 27.9 s | bench |
