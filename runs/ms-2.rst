@@ -55,6 +55,9 @@ Step                                                     Time
 ``flow_classifier`` to GDS, from the end of the views    127:14
 ``signoff run --record`` of ``tree_engine``, third run   14:45
 ``tree_engine`` own checks, third run                    6:47
+``flow_classifier`` ECO, third run                       70:21
+``signoff run --record`` of ``flow_classifier``, by hand 44:16
+``flow_classifier`` own checks, by hand, beside it       38:38
 =======================================================  =======
 
 The top's stages ran on 6 threads beside the partition's sign-off and
@@ -110,10 +113,23 @@ The figures of the top before and after its ECO are listed below.
 ==========================================  ==============  ==============
 Figure                                      ms-1            ms-2
 ==========================================  ==============  ==============
-setup slack, SS, sign-off                   -54.5 ps        met
-hold slack, FF, sign-off                    +0.8 ps         met
+setup slack, SS, sign-off                   -54.5 ps        +15.8 ps
+hold slack, FF, sign-off                    +0.8 ps         +5.6 ps
 slew over 320 ps, SS                        1 pin           2 output ports
 flat timing, setup into partitions          -282.8 ps       -9.9 ps
 flat timing, hold at SS / FF                +17.4 / +0.8    +20.2 / +5.6
 ``clk`` flops at SS                         443 to 480 ps   437 to 496 ps
 ==========================================  ==============  ==============
+
+The top's verdict and figures, written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_classifier (not signed off): 27 passed; failed:
+     electrical; not applicable: lock, frozen, antenna, rebuilt, faults,
+     record
+   figures: setup_slack_ns=0.015758 hold_slack_ns=0.005575 power_mw=212.63
+     cell_area_um2=1980.9 wire_length_um=1.5991e+05
+
+DRC passed (3 of 3 items, 2,648 s of the run), as did LVS, routing and
+IR drop.

@@ -132,8 +132,8 @@ after the tree use estimated parasitics.
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz | SIGNOFF PASS, setup +12.1 ps (a vector input), stage path +165.0 ps | te-f2 |
 | hold, partition | 0 ps at SS and FF | +22.8 ps at SS, +6.1 ps at FF | te-f2 |
-| core clock at SS, top | 1.0 GHz | setup met in both modes at every corner after the ECO | ms-2 |
-| hold, top | 0 ps at SS and FF | met in both modes at every corner, scan inputs included | ms-2 |
+| core clock at SS, top | 1.0 GHz | setup +15.8 ps at SS after the ECO, both modes | ms-2 |
+| hold, top | 0 ps at SS and FF | +5.6 ps at FF, scan inputs included | ms-2 |
 | flat timing | both levels together | hold +20.2 ps at SS, +5.6 ps at FF; setup -9.9 ps on a scan link into engine 3; views and netlists 26.0 to 28.8 ps apart on hold across the boundary | ms-2 |
 | trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench |
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench |
