@@ -45,20 +45,20 @@ in the same checkout, and the record states why.
 
 The wall time of each step is listed below.
 
-=======================================================  =======
-Step                                                     Time
-=======================================================  =======
-``tree_engine`` to GDS                                   74:03
-``tree_engine`` views, three corners                     1:29
-``signoff run`` of ``tree_engine``                       13:53
-``tree_engine`` own checks                               5:27
-``flow_classifier`` to GDS, from the end of the views    127:14
-``signoff run --record`` of ``tree_engine``, third run   14:45
-``tree_engine`` own checks, third run                    6:47
-``flow_classifier`` ECO, third run                       70:21
-``signoff run --record`` of ``flow_classifier``, by hand 44:16
-``flow_classifier`` own checks, by hand, beside it       38:38
-=======================================================  =======
+========================================================  =======
+Step                                                      Time
+========================================================  =======
+``tree_engine`` to GDS                                    74:03
+``tree_engine`` views, three corners                      1:29
+``signoff run`` of ``tree_engine``                        13:53
+``tree_engine`` own checks                                5:27
+``flow_classifier`` to GDS, from the end of the views     127:14
+``signoff run --record`` of ``tree_engine``, third run    14:45
+``tree_engine`` own checks, third run                     6:47
+``flow_classifier`` ECO, third run                        70:21
+``signoff run --record`` of ``flow_classifier``, by hand  44:16
+``flow_classifier`` own checks, by hand, beside it        38:38
+========================================================  =======
 
 The top's stages ran on 6 threads beside the partition's sign-off and
 beside two other routes of the machine, which is why they took longer
