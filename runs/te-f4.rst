@@ -19,8 +19,10 @@ on the global route database with global-route parasitics.
 te-f5 is the same build with the partition's repair aimed at 40 ps of
 setup (``SETUP_SLACK_MARGIN=40`` for the final revision's partition only,
 commit 06775eb's Makefile), from synthesis through global route. Its
-detailed route was stopped at its first pass, because the machine ran
-out of memory headroom beside two routes of the base's top.
+first detailed route was stopped at its first pass, because the machine
+ran out of memory headroom beside two routes of the base's top, and a
+second (``make REVISION=final tree_engine-route``) ended with no
+violation.
 
 2. Results
 ==========
@@ -52,12 +54,13 @@ Database                         te-f4        te-f5
 ===============================  ===========  ===========
 clock tree, placement estimate   +1.6 ps      not timed
 global route                     -0.2 ps      +34.3 ps
-detailed route                   not run      stopped
+detailed route                   not run      not timed
 ===============================  ===========  ===========
 
 3. Open
 =======
 
 The routed stage path of te-f5 and the final revision's sign-off are not
-measured. In te-f3 the decode-first stage lost 8 ps from the clock tree
+measured: the partition is routed but its final stage, views and sign-off
+were not run. In te-f3 the decode-first stage lost 8 ps from the clock tree
 to the routed database, which the 34 ps at global route would cover.
