@@ -182,9 +182,8 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
 floorplan and scan check, and the final revision's bench and its
-saturation run. It took about 16 minutes from a clean clone with an empty
-HOME (commit 5cac874), before the saturation run, which adds about 80 s,
-most of it the build.
+saturation run. It took about 21 minutes from a clean clone with an empty
+HOME (commit 7bd1bdd).
 Other targets:
 
 | Target | Result |
