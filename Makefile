@@ -252,8 +252,12 @@ $(eval $(call ECO_STAGE,flow_classifier,flow/flow_classifier/eco.tcl,ENGINE_VIEW
 # Views of the partition
 # ----------------------------------------------------------------------
 
-ABSTRACT = flow/scripts/abstract.tcl flow/scripts/flow.sdc \
-           flow/constraints/tree_engine_func.sdc
+ABSTRACT = flow/scripts/abstract.tcl flow/scripts/view_arcs.py flow/scripts/flow.sdc \
+           flow/constraints/tree_engine_func.sdc flow/constraints/flow_classifier_func.sdc
+
+# The top's cell derates, which it applies to the views' delay arcs again
+VIEW_DERATE = $(or $(shell sed -n 's/^set_timing_derate -$(1) *-cell_delay *\([0-9.]*\) *$$/\1/p' \
+                flow/constraints/flow_classifier_func.sdc),$(error no $(1) cell derate in the top SDC))
 
 # Each view is written in a session of its own. With several corners
 # loaded, the fast view takes the slow clock to output and hides hold at
@@ -265,6 +269,7 @@ $(BUILD)/tree_engine/stamp/$(1).done: $(BUILD)/tree_engine/stamp/$(1).hash
 	mkdir -p $(3)
 	$(foreach corner,slow typical fast,$(call ORFS,tree_engine) CORNERS=$(corner) \
 	  SDC_TIMING_VIEWS=1 ABSTRACT_SOURCE=$(4) VIEW_DIR=$(3) \
+	  VIEW_EARLY_DERATE=$(call VIEW_DERATE,early) VIEW_LATE_DERATE=$(call VIEW_DERATE,late) \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=$(4)_abstract_$(corner) run &&) true
 	cp $$< $$@
@@ -347,8 +352,9 @@ FLAT = $(BUILD)/flat
 .PHONY: flat-timing
 flat-timing: $(BUILD)/flow_classifier/stamp/final.done
 	mkdir -p $(FLAT)
-	$(foreach corner,slow fast,$(foreach view,flat views, \
+	$(foreach corner,slow fast,$(foreach view,views flat, \
 	  FLAT_CORNER=$(corner) FLAT_VIEW=$(view) FLAT_TOP_DIR=$(BUILD)/flow_classifier \
+	  FLAT_REFERENCE=$(FLAT)/reference_$(corner).tcl \
 	  FLAT_ENGINE_DIR=$(ENGINE_VIEWS) FLAT_SDC=$(CURDIR)/flow/constraints/flow_classifier_func.sdc \
 	  FLAT_LIBS="$(call ORFS_LIBS,$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES,$(corner))" \
 	  sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT)/$(view)_$(corner).log 2>&1 &&)) true

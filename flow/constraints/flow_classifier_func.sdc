@@ -65,8 +65,19 @@ set_timing_derate -late  -cell_check 1.10 $sram_cells
 # ======================================================================
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival clk]
-set ring_clock [at_mean_arrival ring_clk]
+
+# Flat timing (flow/scripts/flat_timing.tcl) reads this file over both
+# levels' netlists, where the mean would take in the partitions' own
+# registers and move every budget: by 21.6 ps at SS in run ms-2. There it
+# names the registers that the top alone chose, in ::flat_reference.
+proc top_clock_reference { clock } {
+    if {[info exists ::flat_reference($clock)]} {
+        return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+    }
+    return [at_mean_arrival $clock]
+}
+set core_clock [top_clock_reference clk]
+set ring_clock [top_clock_reference ring_clk]
 
 # Descriptor stream
 set_input_delay  {*}$core_clock -max 650  [get_ports {desc_valid desc_data*}]

@@ -60,6 +60,128 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
 # ----------------------------------------------------------------------
+# Slew by the extraction
+# ----------------------------------------------------------------------
+
+# repair_design judges each net by the resizer's estimate, which routes
+# it on the average layer. Four ring outputs run about 147 um of M3 down
+# the channel west of engine 0 from one BUFx16f, and sign-off read 380,
+# 326, 311 and 293 ps at their ports (run ms-2). Every pin that the
+# extraction of unchanged nets puts over the limit less 10% gets a buffer
+# half way between its driver and itself, outside the macros.
+set slew_limit_ps 320.0
+set slew_target_ps [expr { 0.9 * $slew_limit_ps }]
+set slew_buffer BUFx12f_ASAP7_75t_R
+
+proc slew_violators { target } {
+  global slew_limit_ps
+  set_max_transition $target [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $slew_limit_ps [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} \
+          $line -> name limit slew slack] } {
+      lappend pins [list $name $slew]
+    } elseif { [string match "*VIOLATED*" $line] } {
+      error "eco: unparsed slew line: $line"
+    }
+  }
+  return $pins
+}
+
+# The centre of a port or of a pin's instance, in database units
+proc pin_point { pin is_port } {
+  set block [ord::get_db_block]
+  if { $is_port } {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+  } else {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+  }
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc inside_macro { x y } {
+  set halo [expr { [[ord::get_db_block] getDbUnitsPerMicron] / 2 }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { $x > [$box xMin] - $halo && $x < [$box xMax] + $halo
+           && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set slew_buffers 0
+foreach violator [slew_violators $slew_target_ps] {
+  lassign $violator name slew
+  set load [get_ports -quiet $name]
+  set is_port [llength $load]
+  if { !$is_port } {
+    set load [get_pins $name]
+  }
+  if { ($is_port && [get_property $load direction] != "output")
+       || (!$is_port && [get_property $load direction] != "input") } {
+    error "eco: slew over the limit at $name, which drives its net"
+  }
+  if { $is_port } {
+    set net [get_nets [[[[ord::get_db_block] findBTerm $name] getNet] getName]]
+  } else {
+    set net [get_nets -of_objects $load]
+  }
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if { $driver == "" } {
+    error "eco: no driving pin on [get_full_name $net] for $name"
+  }
+  lassign [pin_point $driver 0] dx dy
+  lassign [pin_point $load $is_port] lx ly
+  # Half way along either leg of an L from the driver, as the router
+  # runs such a net, else along the straight line, nearest the middle first
+  set place ""
+  foreach share { 0.5 0.4 0.6 0.3 0.7 } {
+    foreach candidate [list \
+        [list $dx [expr { int($dy + $share * ($ly - $dy)) }]] \
+        [list [expr { int($dx + $share * ($lx - $dx)) }] $dy] \
+        [list [expr { int($dx + $share * ($lx - $dx)) }] [expr { int($dy + $share * ($ly - $dy)) }]]] {
+      if { ![inside_macro {*}$candidate] } {
+        set place $candidate
+        break
+      }
+    }
+    if { $place != "" } {
+      break
+    }
+  }
+  if { $place == "" } {
+    error "eco: no free place between [get_full_name $driver] and $name"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set um [list [expr { [lindex $place 0] / double($dbu) }] [expr { [lindex $place 1] / double($dbu) }]]
+  # A port is buffered with its whole net, which then must have no other load
+  if { $is_port } {
+    if { [llength [get_pins -of_objects $net -filter "direction == input"]] } {
+      error "eco: [get_full_name $net] drives $name and other loads"
+    }
+    insert_buffer -buffer_cell $slew_buffer -net [get_full_name $net] \
+      -location $um -buffer_name eco_slew_buffer_$slew_buffers
+  } else {
+    insert_buffer -buffer_cell $slew_buffer -net [get_full_name $net] -load_pins $load \
+      -location $um -buffer_name eco_slew_buffer_$slew_buffers
+  }
+  puts [format "eco: %s at %s ps, buffer eco_slew_buffer_%d at %.2f %.2f um" \
+    $name $slew $slew_buffers {*}$um]
+  incr slew_buffers
+}
+puts "eco: $slew_buffers slew buffers by the extraction"
+report_check_types -max_slew -violators
+
+# ----------------------------------------------------------------------
 # Legalization and routing
 # ----------------------------------------------------------------------
 

@@ -33,8 +33,30 @@ if { $view == "flat" } {
   }
 }
 set ::clock_tree_built 1
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival. The views run chooses it among the top's registers, as sign-off
+# does, and the flat run takes the same registers, since the partitions'
+# registers would otherwise move the mean.
+if { $view == "flat" } {
+  source $::env(FLAT_REFERENCE)
+  foreach clock { clk ring_clk } {
+    if { ![info exists ::flat_reference($clock)] } {
+      error "flat_timing: $::env(FLAT_REFERENCE) names no register for $clock"
+    }
+  }
+}
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+if { $view == "views" } {
+  set reference [open $::env(FLAT_REFERENCE) w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set label [string range $key [string length $clock,] end]
+    puts $reference [list set ::flat_reference($clock) $label]
+    puts "reference: $clock at $label"
+  }
+  close $reference
+}
 
 # Worst slack over the clock groups of a set of paths, or "none"
 proc group_slack { kind args } {
