@@ -204,10 +204,14 @@ final revision stay open until that revision is built.
      - Sign-off of the top and ``make flat-timing``, which compares flat
        timing with the views within 25 ps.
      - the link reaches the pin at 116 ps at global route (fc-f3); flat
-       timing still reads a scan link into engine 3 41 ps worse than the
+       timing still read a scan link into engine 3 41 ps worse than the
        views at 32 ps of slew, and hold out of the partitions 28.8 ps
-       worse, so the views' arcs themselves differ from the netlist
-       (fc-f3); open
+       worse (fc-f3, ms-2). The views now carry arcs measured with the
+       partition's derates, with setup and hold as tables over the input
+       transition, and flat timing takes the top's reference registers
+       for its port budgets: on ms-2's databases the two agree within
+       14.3 ps and flat timing passes (vw-1). Closed when run ms-3's top,
+       built on these views, passes sign-off and flat timing
 
 2. Second review
 ================

@@ -607,14 +607,43 @@ within 25 ps at each corner, which covers the 4 to 6 ps by which a
 partition's internal hold reads worse in flat timing and the rounding of
 the views' tables.
 
-The views are written from an SDC without driving cells, so a view's
-setup and hold at an input pin hold for a sharp edge and the view carries
-no slew limit. A slow edge at a partition pin delays the first cell inside
-by more than the view tells (run ms-1 read a 390 um scan link 229 ps worse
-in flat timing than on the views, at 584 ps of slew at the pin). The top's
-constraints therefore set the kit's 320 ps limit on the whole design,
-which binds at every partition pin, and the flow repairs to 240 ps
-(``SLEW_MARGIN`` of 25%).
+The views are written from an SDC without driving cells, one corner a
+session (``flow/scripts/abstract.tcl``). ``write_timing_model`` writes one
+table an arc from the underated late analysis and scalar constraints, and
+the top derates a view's delay arcs again, early and late, while it leaves
+its check arcs as they are. On those tables the top read setup into the
+partitions up to 112 ps better, and hold out of them up to 34 ps better,
+than flat timing did (run ms-2, pin by pin). Each arc is therefore
+measured in the same session with the partition's own derates, from a port
+delay of 0 against the ideal edge at the clock pin and with no
+uncertainty, since the top adds its own, and ``flow/scripts/view_arcs.py``
+writes it into the view:
+
+* setup and hold at each input, rise and fall, as a table over the input
+  transition at 5, 40, 80, 160 and 320 ps, since a slow edge delays the
+  first cell inside (a 150 ps edge at a scan input of engine 3 took 53 ps
+  more in its first delay cell than a sharp one);
+* clock to output, each load table shifted so that the top's derate gives
+  the measured arrival at 5.76 fF: the late arrival in the SS and TT
+  views, where setup binds, and the early arrival in the FF view, where
+  hold binds. The SS view's hold out of the partitions therefore reads up
+  to about 15 ps better than flat timing.
+
+``scan_en`` and ``test_mode`` keep the arcs as written: sign-off holds
+them by case analysis in both modes. The top's constraints set the kit's
+320 ps slew limit on the whole design, which binds at every partition pin,
+and the flow repairs to 240 ps (``SLEW_MARGIN`` of 25%); run ms-1 read a
+390 um scan link 229 ps worse in flat timing than on the views, at 584 ps
+of slew at the pin.
+
+Flat timing reads the top's SDC over both levels' netlists. Its port
+budgets count from the register nearest the mean clock arrival, and over
+both netlists that mean would take in the partitions' own registers: it
+moved every budget 21.6 ps later at SS in run ms-2. The run on the views
+therefore names the top's registers that it chose, and the flat run takes
+the same ones (``top_clock_reference`` in the top's SDC, which sign-off
+never sets). On run ms-2's databases the two then agreed within 14.3 ps in
+every group, against 28.8 ps before.
 
 6. Clock gating and scan
 ========================

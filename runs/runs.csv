@@ -36,3 +36,5 @@ te-f4,tree_engine,8538ce2,grt,-0.0002,,,0,,,"final revision, syndrome-select sta
 te-f5,tree_engine,06775eb,grt,0.034,,,0,,,"final revision, repair aimed at 40 ps (SETUP_SLACK_MARGIN for the final partition): stage path +34.3 ps at SS at global route; detailed route not finished in this run"
 fc-eco2,flow_classifier,456f586,eco,,,,,0,,"top ECO on fc-f3 with sign-off's extraction: 22 slew buffers, 1 hold cell, clock-gate enables met; routed with no violation and no DRT-1231; stopped before writing its database because eco.tcl was edited during the run"
 ms-2,flow_classifier,c2b52f4,eco,0.016,0.000,0.006,0,0,1981,"second whole make signoff from a clean checkout (18a9fd9, ECO stage to c2b52f4, recipe fixes ca4a77f); partition SIGNOFF PASS with te-f2 figures; top after ECO: setup +15.8 ps, hold +5.6 ps, DRC, LVS, IR pass; SIGNOFF FAIL on electrical only (ring_out_data[5] 380 ps, ring_out_data[1] 326.5 ps); flat timing fails across the boundary (-9.9 ps setup, 26.0 and 28.8 ps apart on hold)"
+te-f5,tree_engine,caeec1a,final,0.039,0.000,0.002,0,0,3529,"final revision te-f5 to GDS and signed off: stage path met +39.5 ps at SS, hold +2.3 ps, frozen ports and pins pass; SIGNOFF FAIL on electrical (no buffer at scan_in[1]) and mutants (19 of 30)"
+vw-1,flow_classifier,caeec1a,views,0.012,,0.006,,,,"views with derated, slew-indexed arcs and the top's reference registers in flat timing, on ms-2's databases: flat timing passes, setup into partitions +11.7 ps flat, largest flat-to-views difference 14.3 ps (was 28.8)"

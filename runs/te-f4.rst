@@ -57,10 +57,42 @@ global route                     -0.2 ps      +34.3 ps
 detailed route                   not run      not timed
 ===============================  ===========  ===========
 
-3. Open
-=======
+3. Sign-off of te-f5
+====================
 
-The routed stage path of te-f5 and the final revision's sign-off are not
-measured: the partition is routed but its final stage, views and sign-off
-were not run. In te-f3 the decode-first stage lost 8 ps from the clock tree
-to the routed database, which the 34 ps at global route would cover.
+The final stage of te-f5 (fill, report, GDS) then ran, and the partition
+was judged by ``signoff run signoff/tree_engine_final.toml`` (commit
+caeec1a, 21 minutes beside two top routes). It gave SIGNOFF FAIL on three
+items:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad
+           between: scan_in[1]
+   FAIL  mutants      1 of 2 items passed
+           fail all: 63.333 % (at least 85), 19 of 30 caught
+   figures: setup_slack_ns=0.039466 hold_slack_ns=0.002293 power_mw=51.539
+     cell_area_um2=3529.2 synth_cells=27759
+
+The stage path met at the routed database with +39.5 ps at SS, and hold
+with +2.3 ps. The frozen check found ports, pins, pin order and outline
+equal to the base's routed partition. Slack and frozen failed only on their
+pending rows, which were then removed.
+
+* ``scan_in[1]`` reaches the first scan flop's SI pin directly. The scan
+  stitch adds no buffer at a chain input; in the base a hold buffer stands
+  there. A buffer at the chain input, placed by the final partition's own
+  ECO, leaves the base as signed off.
+* Eight of the eleven surviving mutants are in the syndrome-select compare
+  of ``tree_stage.sv``. Its candidates for a corrected index or threshold
+  are chosen only by a single-bit error in that field at that stage, which
+  the bench injects at too few stages to tell each candidate apart.
+
+===============================  ===========  ===========  ===========
+Database                         te-f4        te-f5        te-f3
+===============================  ===========  ===========  ===========
+global route, stage path         -0.2 ps      +34.3 ps     not timed
+routed, setup at SS, sign-off    not run      +39.5 ps     -49.2 ps
+routed, hold at FF, sign-off     not run      +2.3 ps      not run
+===============================  ===========  ===========  ===========
