@@ -814,6 +814,17 @@ module flow_classifier_final_tb;
       for (int e = 0; e < ENGINES; e++) bench_final_pkg::node_write(e, level, address, fields);
     endtask
 
+    // A node write that stores an error in engine 0 alone, streamed behind
+    // its mask. Without traffic each write lands before its repeat comes,
+    // so neither command is sent a third time, which would store the clean
+    // word.
+    function automatic void post_engine0_error(int level, int address, logic [26:0] fields, logic [33:0] mask);
+      post_write(1, A_NODE_FLIP, {6'b0, mask}, $sformatf("NODE_FLIP for %0d/%0d", level, address));
+      ring_post(0, 1, NODE_WRITE, level << 8 | address, {13'd0, fields}, 0, '0,
+                $sformatf("node write %0d/%0d with an error in engine 0", level, address));
+      for (int e = 0; e < ENGINES; e++) bench_final_pkg::node_write(e, level, address, fields);
+    endfunction
+
     // ----------------------------------------------------------------------
     // Expected registers
     // ----------------------------------------------------------------------
@@ -1972,6 +1983,217 @@ module flow_classifier_final_tb;
     endtask
 
     // ----------------------------------------------------------------------
+    // Double-bit errors at every level
+    // ----------------------------------------------------------------------
+
+    // The class chains end tree 1 at the leaf of level p + 1 for destination
+    // port p. Engine 0 stores a double-bit error in the tree-1 leaf of every
+    // level, and each level is read by its own vector, so that every
+    // stage's decoder alone must mark the verdict unknown. The root of
+    // tree 1 takes the last error, for level 0.
+    task automatic double_error_levels(inout int slot);
+      longint uncorrectable;
+      int     retries;
+
+      retries = stream_retries;
+      for (int level = 1; level < TREE_DEPTH; level++) begin
+        post_engine0_error(level, 130, node_fields(level, 130), 34'h3 << (2 * level));
+      end
+      ring_sync();
+      if (stream_retries != retries) fail("double errors: a node write with a mask was sent again");
+      uncorrectable = node_uncorrectable[0];
+      for (int port = 0; port < TREE_DEPTH - 1; port++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          for (int i = 0; i < 4; i++) begin
+            push(packet(slot, i == 0, 6, 3, port, next_tag), 2);
+            next_tag = (next_tag + 1) & 16'hFFFF;
+          end
+          slot++;
+        end
+      end
+      wait_verdicts();
+      expect_counter(node_uncorrectable[0] - uncorrectable, TREE_DEPTH - 1, "engine 0 NODE_UNCORRECTABLE after one vector per level");
+
+      store_error(0, 0, 1, 34'h3 << 32, "double error at level 0");
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int i = 0; i < 4; i++) begin
+          push(packet(slot, i == 0, 6, 3, 5, next_tag), 2);
+          next_tag = (next_tag + 1) & 16'hFFFF;
+        end
+        slot++;
+      end
+      wait_verdicts();
+      expect_counter(node_uncorrectable[0] - uncorrectable, TREE_DEPTH, "engine 0 NODE_UNCORRECTABLE after the level-0 vector");
+      check_counters("double errors at every level");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Correction ladder
+    // ----------------------------------------------------------------------
+
+    localparam logic [26:0] LADDER_PASS = 27'h400_0001;
+    localparam logic [26:0] LADDER_TRAP = 27'h4E0_0000;
+
+    // First feature, from start on, with bit d at the wanted value and the
+    // pull bit, if any, at the other
+    function automatic int feature_with(logic [127:0] values, int start, int d, bit value_at_d, int pull);
+      int c;
+      for (int k = 0; k < 8; k++) begin
+        c = (start + k) % 8;
+        if (values[16 * c + d] == value_at_d && (pull < 0 || values[16 * c + pull] != value_at_d)) return c;
+      end
+      return -1;
+    endfunction
+
+    // Node of tree t at level L. Role (t + L) % 8 gives the error: 0 to 4 a
+    // threshold bit, 5 to 7 feature index bit 0 to 2.
+    //
+    // The threshold equals the feature but for the bit d at which the
+    // compare is decided and a pull bit 1 to 3 places lower, which differs
+    // the other way, so that a wrong carry between bits or nibbles turns
+    // the branch. The error bit steps by 3 from node to node and level to
+    // level, and d by 2 and 5, so that every threshold bit holds an error
+    // at four or five levels, each time against a compare decided at
+    // another bit, in its own nibble or in another.
+    //
+    // An index error corrects to the smallest feature on odd levels and to
+    // the largest on even ones, whose compare every other feature opposes.
+    function automatic bit ladder_node(logic [127:0] values, int t, int level, int smallest, int largest,
+                                       output logic [26:0] fields, output int error_bit);
+      int          role;
+      int          threshold_bit;
+      int          d;
+      int          pull;
+      int          c;
+      bit          greater;
+      logic [15:0] value;
+      logic [15:0] threshold;
+
+      role = (t + level) % 8;
+      if (role >= 5) begin
+        c         = (level % 2 == 1) ? smallest : largest;
+        value     = values[16 * c +: 16];
+        threshold = (c == smallest) ? value + 16'd1 : value;
+        fields    = {1'b0, 3'(c), threshold, 7'(64 + t)};
+        error_bit = 23 + role - 5;
+        return (c == largest);
+      end
+
+      threshold_bit = (3 * level + 3 * role + 4) % 16;
+      d             = (5 * level + 2 * role + 9) % 16;
+      greater       = ((level / 2 + role) % 2 == 1);
+      pull          = d - 1 - (level + role) % 3;
+      c = feature_with(values, t + level, d, greater, pull);
+      if (c < 0) begin
+        pull = -1;
+        c    = feature_with(values, t + level, d, greater, pull);
+      end
+      if (c < 0) begin
+        fail($sformatf("correction ladder: no feature with bit %0d at %0d", d, greater));
+        c = 0;
+      end
+      value     = values[16 * c +: 16];
+      threshold = value ^ (16'h1 << d);
+      if (pull >= 0) threshold = threshold ^ (16'h1 << pull);
+      fields    = {1'b0, 3'(c), threshold, 7'(64 + t)};
+      error_bit = 7 + threshold_bit;
+      return greater;
+    endfunction
+
+    // Every interior node of the eight trees holds a single-bit error in
+    // engine 0, in its threshold or its feature index. The other child of
+    // each node is a trap leaf, so a branch turned by a wrong correction at
+    // any level moves the verdict off class 0 with margin 8.
+    task automatic correction_ladder(inout int slot);
+      int           lengths [4] = '{16'h0C35, 16'h4E2D, 16'h1A2B, 16'h2F00};
+      int           times   [4] = '{16'h1000, 16'h1100, 16'h1103, 16'hB4C9};
+      logic [111:0] trigger;
+      logic [127:0] values;
+      logic [26:0]  fields    [TREE_DEPTH - 1][8];
+      int           error_bit [TREE_DEPTH - 1][8];
+      int           address   [TREE_DEPTH][8];
+      bit           branch;
+      int           smallest;
+      int           largest;
+      int           separating;
+      int           retries;
+      longint       corrected;
+      logic [9:0]   result;
+      logic [9:0]   raw_result;
+      bit           corrected_any;
+      bit           uncorrectable_any;
+      bit           format_any;
+      logic [26:0]  raw_fields;
+      logic [15:0]  selected;
+
+      // Vector, in one flow for each engine
+      for (int s = 0; s < ENGINES; s++) begin
+        for (int i = 0; i < 3; i++) begin
+          push(make_descriptor(slot + s, i == 0, 8'h96, 16'h2AAA, 16'hD555, lengths[i], times[i], next_tag), 2);
+          next_tag = (next_tag + 1) & 16'hFFFF;
+        end
+      end
+      wait_descriptors();
+      trigger = make_descriptor(slot, 0, 8'h96, 16'h2AAA, 16'hD555, lengths[3], times[3], 0);
+      values  = predicted_values(trigger);
+      smallest = 0;
+      largest  = 0;
+      for (int c = 1; c < 8; c++) begin
+        if (values[16 * c +: 16] < values[16 * smallest +: 16]) smallest = c;
+        if (values[16 * c +: 16] > values[16 * largest +: 16]) largest = c;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (c != smallest && values[16 * c +: 16] <= values[16 * smallest +: 16]) fail("correction ladder: smallest feature not alone");
+        if (c != largest && values[16 * c +: 16] >= values[16 * largest +: 16]) fail("correction ladder: largest feature not alone");
+      end
+
+      // Plan of the paths
+      separating = 0;
+      for (int t = 0; t < 8; t++) address[0][t] = t;
+      for (int level = 0; level < TREE_DEPTH - 1; level++) begin
+        for (int t = 0; t < 8; t++) begin
+          branch = ladder_node(values, t, level, smallest, largest, fields[level][t], error_bit[level][t]);
+          raw_fields = fields[level][t] ^ (27'h1 << error_bit[level][t]);
+          selected   = values[16 * raw_fields[25:23] +: 16];
+          if ((selected >= raw_fields[22:7]) != branch) separating++;
+          address[level + 1][t] = 128 + 2 * t + int'(branch);
+        end
+      end
+
+      // Leaves, then each node with its error in engine 0
+      for (int level = 1; level < TREE_DEPTH; level++) begin
+        for (int t = 0; t < 8; t++) update_node(level, address[level][t] ^ 1, LADDER_TRAP);
+      end
+      for (int t = 0; t < 8; t++) update_node(TREE_DEPTH - 1, address[TREE_DEPTH - 1][t], LADDER_PASS);
+      ring_sync();
+      retries = stream_retries;
+      for (int level = 0; level < TREE_DEPTH - 1; level++) begin
+        for (int t = 0; t < 8; t++) post_engine0_error(level, address[level][t], fields[level][t], 34'h1 << error_bit[level][t]);
+      end
+      ring_sync();
+      if (stream_retries != retries) fail("correction ladder: a node write with a mask was sent again");
+      check_flip_registers("correction ladder");
+
+      // The model must give the planned verdict, and the uncorrected words another
+      result     = bench_final_pkg::classify(0, values, 0, 0, corrected_any, uncorrectable_any, format_any);
+      raw_result = bench_final_pkg::classify_raw(0, values);
+      if (result !== {1'b0, 3'd0, 6'd8} || !corrected_any) fail($sformatf("correction ladder: model result %03h", result));
+      if (raw_result === result) fail("correction ladder: the uncorrected words give the same verdict");
+      $display("correction ladder: %0d of %0d nodes branch the other way uncorrected", separating, 8 * (TREE_DEPTH - 1));
+
+      // The vector in every engine
+      corrected = node_corrected[0];
+      for (int s = 0; s < ENGINES; s++) begin
+        push(make_descriptor(slot + s, 0, 8'h96, 16'h2AAA, 16'hD555, lengths[3], times[3], next_tag), 2);
+        next_tag = (next_tag + 1) & 16'hFFFF;
+      end
+      slot += ENGINES;
+      wait_verdicts();
+      expect_counter(node_corrected[0] - corrected, 1, "engine 0 NODE_CORRECTED after the correction ladder");
+      check_counters("correction ladder");
+    endtask
+
+    // ----------------------------------------------------------------------
     // node_errors
     // ----------------------------------------------------------------------
 
@@ -2529,6 +2751,12 @@ module flow_classifier_final_tb;
 
       // Ties and near ties between every pair of classes
       class_ties(1660);
+
+      // Each level's decoder and branch select
+      $display("%0t: errors at every level", $realtime);
+      slot = 1800;
+      double_error_levels(slot);
+      correction_ladder(slot);
       check_counters("node_errors end");
 
       if (separating_in_file != case_separating.size()) begin
