@@ -1640,6 +1640,39 @@ module flow_classifier_final_tb;
       check_flip_registers("after ring reset");
     endtask
 
+    // A ring reset clears the command that each stop holds, so the same
+    // frame sent again, tag included, is a new command and runs again
+    task automatic repeat_after_ring_reset(int first_slot);
+      logic [79:0] frame;
+      logic [79:0] answer;
+      bit          received;
+
+      wait_verdicts();
+      ring_sync();
+      frame = make_frame(1, 0, REG_WRITE, A_VECTORS, '0);
+      ring_expect_frame(frame, ST_DONE, 0, '0, "clear engine 0 VECTORS before the ring reset");
+      vectors[0] = 0;
+
+      // Vectors while no frame passes the stops
+      for (int i = 0; i < 8; i++) push_packets(first_slot + i, 1, 4, 2);
+      wait_verdicts();
+      ring_reset_cycle();
+
+      // First pass, then the repeat
+      @(negedge ring_clk);
+      ring_send(frame);
+      ring_receive(answer, received);
+      if (received) check_answer(frame, answer, ST_BUSY, 0, '0, "clear sent again after the ring reset");
+      ring_send(frame);
+      ring_receive(answer, received);
+      if (received) check_answer(frame, answer, ST_DONE, 0, '0, "repeat of the clear sent again");
+      ring_tag       = ~ring_tag;
+      ring_free_time = $realtime;
+      vectors[0]     = 0;
+      read_register(1, A_VECTORS, '0, "engine 0 VECTORS after the clear sent again");
+      check_counters("clear sent again after a ring reset");
+    endtask
+
     // The root of tree 2 holds a single-bit error through the whole run,
     // so a vector lost or counted twice across a ring reset shows
     task automatic test_ring_reset();
@@ -1657,6 +1690,7 @@ module flow_classifier_final_tb;
       dropped = 0;
       for (int k = 0; k < 3; k++) armed_write_ring_reset(7 + 4 * k, 1000 + 300 * (k % 2), taken, dropped);
       $display("armed write across a ring reset: taken in %0d rounds, dropped in %0d", taken, dropped);
+      repeat_after_ring_reset(1700);
       check_counters("ring_reset end");
     endtask
 
@@ -1681,6 +1715,25 @@ module flow_classifier_final_tb;
       end
       ring_in_valid = 0;
       repeat (10) @(negedge ring_clk);
+    endtask
+
+    // A core reset of one clk period while the last tree of a vector walks
+    // the first levels of engine 0. The walk is dropped with the rest of
+    // the work in flight, and no verdict leaves before the sweep ends.
+    task automatic core_pulse_in_walk(int first_slot);
+      int slot;
+      slot = first_slot;
+      align_engines(slot);
+      push_packets(slot, 1, 4, 2);
+      slot++;
+      wait_descriptors();
+      while (clk_edge < last_transfer_edge + 12) @(negedge clk);
+      core_reset_assert();
+      core_reset_release();
+      wait_core_ready();
+      for (int i = 0; i < 8; i++) push_packets(slot + i, 1, 4, 2);
+      wait_verdicts();
+      check_counters("after a core reset of one cycle");
     endtask
 
     task automatic test_reset_edges();
@@ -1741,6 +1794,9 @@ module flow_classifier_final_tb;
       wait_verdicts();
       read_register(0, A_ID, top_id(), "ID after both resets");
       check_counters("after both resets");
+
+      // One cycle of core reset in a walk
+      core_pulse_in_walk(1400);
     endtask
 
     // ----------------------------------------------------------------------
