@@ -153,6 +153,8 @@ after the tree use estimated parasitics.
 | final revision, single-bit errors | corrected, verdict unchanged | every position of both word kinds, 0 changed verdicts | final bench |
 | final revision, double-bit errors | verdict unknown, counted | 71 cases and an 80-vector burst, all unknown and counted | final bench |
 | final revision, error counters | saturate at 0xFFFF | five counters held at 0xFFFF for 16 vectors or 3 record errors past the limit, counted up from a deposit | saturation run |
+| final revision, mutants | 26 of 30, 14 of 20 | partition 27 of 30, 18 of 20 | final bench |
+| final revision, bench time | 40 s | 58 s, `node_errors` 448 us of the 919 us simulated | final bench |
 | final revision, stage path | 1.0 GHz | +34.3 ps at SS at global route (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route | te-f5, te-f3 |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
