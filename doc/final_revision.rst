@@ -677,6 +677,38 @@ failed on copies of the placed databases in which one pin
 its edge. The final revision's levels were not routed with the hook, so
 the ``[frozen]`` check of sign-off has not yet judged them.
 
+7.5 Figures that moved
+----------------------
+
+The partition's figures of both revisions are listed below, each from
+sign-off of the routed partition: run te-f2 for the base (repeated to the
+figure by the sign-off of run ms-3) and run te-f5 for the final revision.
+Setup and hold are the worst of every path at SS and FF in ``func``, and
+power is that of the sustained workload at SS.
+
+==========================================  ===============  ===============
+Figure                                      Base (te-f2)     Final (te-f5)
+==========================================  ===============  ===============
+synthesized cells                           17,245           27,759
+cells after route, buffers and ties aside   16,941           25,517
+cell area after route                       2,723 um2        3,529 um2
+start utilization in the core               51.2%            57.1%
+wire length                                 103,650 um       132,960 um
+setup slack at SS                           +12.1 ps         +39.5 ps
+setup slack at TT                           +140.4 ps        +153.5 ps
+hold slack at SS                            +22.8 ps         +2.3 ps
+hold slack at FF                            +6.1 ps          +5.9 ps
+stage path at SS                            +165.0 ps        above +39.5 ps
+power at SS, workload                       49.75 mW         51.54 mW
+static IR drop, VDD and VSS                 0.37%, 0.40%     0.35%, 0.37%
+==========================================  ===============  ===============
+
+The worst setup path of both revisions is a vector input, so the final
+revision's stage path lies above its worst figure and was not reported on
+its own. Hold at SS in the final revision is set by ``scan_in[1]``, which
+reaches its first scan flop with no buffer between (``signoff/pending``).
+The top's figures of the final revision follow its sign-off.
+
 8. Verification
 ===============
 

@@ -37,22 +37,17 @@ as a goal are derived in `doc/specification.rst` sections 7.1 and 7.4:
 | `tree_engine` | 181.98 x 90.99 um | 16,558 um2 |
 | `flow_classifier` | 294.84 x 403.65 um | 119,012 um2 |
 
-The design is not signed off and the base is not released. The second
-whole `make signoff` from a clean checkout (run ms-2, `runs/ms-2.rst`,
-cloned at commit 18a9fd9, with the top's ECO stage and the recipe's fixes
-of commits up to ca4a77f pulled before they ran) gave SIGNOFF PASS for
-the partition, with the figures of run te-f2 in `runs/signoff.csv`. The
-top, with the 320 ps slew limit now binding at the partition pins and its
-ECO on sign-off's own extraction, meets setup and hold at every corner;
-it gives SIGNOFF FAIL on one item only, the slew of two output ports of
-the register ring (ring_out_data[5] at 380 ps and ring_out_data[1] at
-326.5 ps against 320 ps), whose routes the ECO's repair judged by their
-shorter placement estimate. The project's flat timing still differs from the
-top's timing on the partition's views by more than the 25 ps of
-specification section 5.6: the views read a scan link into engine 3
-26.7 ps better and hold out of the partitions 28.8 ps better than both
-levels' netlists do, and that link misses by 9.9 ps in flat timing
-(ms-2). Every open item stands in
+The design is not signed off and the base is not released. Run ms-3
+(`runs/ms-3.rst`, `make signoff` at commit caeec1a in the working checkout,
+not a clean checkout) wrote the partition's timing views with arcs
+measured with its own derates and setup and hold as tables over the input
+transition (run vw-1, `runs/vw-1.rst`), judged the partition (SIGNOFF
+PASS, the figures of run te-f2 in `runs/signoff.csv`), built the top again
+on those views and ran its ECO, which also buffers nets over the slew limit
+by sign-off's extraction. The top's verdict of ms-3 is given below under
+Open. On run ms-2's databases, the new views and the flat run's reference
+registers brought flat timing to a pass, with every group within 14.3 ps of
+the top's timing on the views (vw-1). Every open item stands in
 `signoff/pending` with its figure and cause.
 
 Closed:
@@ -88,29 +83,36 @@ Closed:
   signoff`): repair on sign-off's own extraction, routed again with the
   nets beside every changed cell, with no violation and no DRT-1231
   (ms-2)
+- the partition's timing views: arcs measured with the partition's
+  derates in the session that writes each view, setup and hold as tables
+  over the input transition, delay tables for the late arrival at SS and
+  TT and the early one at FF (`flow/scripts/view_arcs.py`, vw-1)
+- flat timing with the top's own reference registers for the port budgets
+  (vw-1)
+- the top's ECO buffers each net over 90% of the slew limit by sign-off's
+  extraction, half way along its route (ms-3)
 - CI: model tests, lock, design, bench, coverage, mutants, `--early` at
   both levels, the partition's flow through placement with its check,
   the final revision's bench and saturation run
 
 Open:
-- the top's slew at two output ports of the register ring, 380 ps and
-  326.5 ps against 320 ps (ms-2)
-- flat timing against the views (ms-2, fc-f3): the partition's views
-  carry one table per arc, which appears to come from the late analysis,
-  so the top reads paths out of a partition about 30 ps late for hold,
-  and a scan link into engine 3 41 ps better for setup
+- the top of run ms-3: RESULT
 - the base release, which follows sign-off at both levels
 - the final revision (SEC-DED node words): specified and reviewed
   (`doc/final_revision.rst`, `doc/design_review.rst` section 3); its RTL,
   model and bench pass the final revision's bench and goals. The stage is
-  now built in the syndrome-select form, proved equal to the decode-first
-  form (`tb/final/unit/stage_equivalence.sh`), and meets the stage path
-  with +34.3 ps at SS at global route with repair aimed at 40 ps (te-f5);
-  its routed partition is not yet signed off. It starts at 57.1%
-  utilization against the 54% for which the outline was sized. It places
-  every pin where the base's routed levels have it, and both levels match
-  the base at placement (`doc/final_revision.rst` section 7.4). Its top
-  is placed but not routed
+  built in the syndrome-select form, proved equal to the decode-first form
+  (`tb/final/unit/stage_equivalence.sh`). Its partition (te-f5) is routed
+  and judged: the stage path meets, setup +39.5 ps at SS and hold +2.3 ps,
+  its ports, pins, pin order and outline equal the base's, and its mutants
+  reach 27 of 30 with the correction ladder of the bench's `node_errors`
+  run. It gives SIGNOFF OPEN on one item: `scan_in[1]` meets its first scan
+  flop with no buffer between, since the scan stitch adds none at a chain
+  input. It starts at 57.1% utilization against the 54% for which the
+  outline was sized. The figures that moved between the revisions are in
+  `doc/final_revision.rst` section 7.5. Its top: RESULT_FINAL
+- the final revision's bench simulates 919 us in ten runs (58 s on a
+  loaded machine), over the bench guideline of 40 s
 - counter saturation (FR-15) in CI starts from counters deposited near
   0xFFFF, because 65,535 vectors in one engine take about 2.1 ms of
   simulated time. `make final-saturation-from-zero` counts the engine
@@ -154,8 +156,8 @@ after the tree use estimated parasitics.
 | final revision, double-bit errors | verdict unknown, counted | 71 cases and an 80-vector burst, all unknown and counted | final bench |
 | final revision, error counters | saturate at 0xFFFF | five counters held at 0xFFFF for 16 vectors or 3 record errors past the limit, counted up from a deposit | saturation run |
 | final revision, mutants | 26 of 30, 14 of 20 | partition 27 of 30, 18 of 20 | final bench |
-| final revision, bench time | 40 s | 58 s, `node_errors` 448 us of the 919 us simulated | final bench |
-| final revision, stage path | 1.0 GHz | +34.3 ps at SS at global route (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route | te-f5, te-f3 |
+| final revision, bench time | 40 s | 58 s on a loaded machine, `node_errors` 448 us of the 919 us simulated; a miss | final bench |
+| final revision, stage path | 1.0 GHz | met after route: setup +39.5 ps at SS (a vector input), hold +2.3 ps (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route | te-f5, te-f3 |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
