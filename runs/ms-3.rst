@@ -78,4 +78,4 @@ The -35.8 ps is the scan-enable group above, which sign-off does not time.
 4.2 After the ECO
 -----------------
 
-RESULTS
+The ECO and the top's sign-off were not finished when this record was written.

@@ -96,7 +96,7 @@ Closed:
   the final revision's bench and saturation run
 
 Open:
-- the top of run ms-3: RESULT
+- the top of run ms-3: its ECO and sign-off are not yet judged in this commit
 - the base release, which follows sign-off at both levels
 - the final revision (SEC-DED node words): specified and reviewed
   (`doc/final_revision.rst`, `doc/design_review.rst` section 3); its RTL,
@@ -110,7 +110,8 @@ Open:
   flop with no buffer between, since the scan stitch adds none at a chain
   input. It starts at 57.1% utilization against the 54% for which the
   outline was sized. The figures that moved between the revisions are in
-  `doc/final_revision.rst` section 7.5. Its top: RESULT_FINAL
+  `doc/final_revision.rst` section 7.5. Its top is routed and in its ECO,
+  not yet judged in this commit
 - the final revision's bench simulates 919 us in ten runs (58 s on a
   loaded machine), over the bench guideline of 40 s
 - counter saturation (FR-15) in CI starts from counters deposited near
