@@ -38,6 +38,9 @@ Step                                                      Time
 ``signoff run --record`` of ``tree_engine``               17:09
 ``tree_engine`` own checks                                6:36
 ``flow_classifier`` to GDS, from the end of the views     129:22
+``flow_classifier`` ECO                                   74:27
+``signoff run --record`` of ``flow_classifier``           52:18
+``flow_classifier`` own checks, beside it                 48:14
 ========================================================  =======
 
 3. Partition
@@ -78,4 +81,80 @@ The -35.8 ps is the scan-enable group above, which sign-off does not time.
 4.2 After the ECO
 -----------------
 
-The ECO and the top's sign-off were not finished when this record was written.
+The ECO (74:27) routed 750 nets again with no violation. The flow's own
+extraction then read no slew over the limit (worst 287 ps against 320).
+Sign-off of the top (``--record``) read:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.022508 ns (at least 0), scan_in[6] to
+           u_engine3/scan_in[0]; 1 of 6158 endpoints miss, by 0.02251 ns in all
+
+Every other item that had finished by this record passed: lock, design,
+bench, coverage, mutants, gate simulation, equivalence, crossings,
+structure, placement, size, grid, macros, routing, LVS, IR drop, power,
+clocks, constraints and exceptions, and DRC (3,128 s of the run). The
+verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL flow_classifier (not signed off): 28 passed; failed: slack;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=-0.022508 hold_slack_ns=0.004439 power_mw=212.62
+     cell_area_um2=1971.3 wire_length_um=1.5973e+05
+
+The top's own checks: all nine chains shift, the clock reports and the
+targets pass, and flat timing fails on the same scan link only, with both
+analyses within 18.6 ps of each other in every group:
+
+.. code-block:: text
+
+   group                 corner  check     flat ps  views ps   diff ps
+   into_partitions       slow    setup       -18.8     -21.6      +2.8  MISS
+   out_of_partitions     slow    setup        57.3      62.5      -5.2
+   top_registers         slow    setup        55.0      55.0      +0.0
+   into_partitions       slow    hold         89.9      84.2      +5.7
+   out_of_partitions     slow    hold         65.6      84.2     -18.6
+   top_registers         slow    hold         20.0      20.0      +0.0
+   into_partitions       fast    hold          8.2      10.7      -2.5
+   out_of_partitions     fast    hold         46.5      46.6      -0.1
+   top_registers         fast    hold          4.4       4.4      +0.0
+   flat timing: FAIL
+
+The scan link of section 4.1 misses by 22.5 ps after the ECO, where the
+ECO's repair had read +22.1 ps. The repair resized one buffer of the link
+(BUFx3 to BUFx4f) and judged the link's nets by the resizer's placement
+estimate, since their routes were destroyed and not yet made; the routed
+link is 44.6 ps slower than that estimate, and reaches the pin at 135 ps
+of slew:
+
+.. code-block:: text
+
+   1   18.1952    0.0656    0.0438    0.9452 v place2495/Y (BUFx3_ASAP7_75t_L)
+   1   16.3014    0.0499    0.0906    1.0358 v place2494/Y (BUFx4f_ASAP7_75t_L)
+   1   20.8717    0.0607    0.0738    1.1097 v place2493/Y (BUFx4f_ASAP7_75t_L)
+                  0.1351    0.0421    1.1518 v u_engine3/scan_in[0] (tree_engine)
+
+The link is timed in ``func`` at the full clock because its port carries a
+budget of 40% of the period there, and the partition holds two HB4 delay
+cells behind ``scan_in[0]``. The next ECO must judge the nets that it
+routes again by their routed parasitics: a second round on sign-off's
+extraction of its own result, or a stronger buffer chain on the link set
+by the extraction before routing.
+
+==========================================  ==============  ==============
+Figure                                      ms-2            ms-3
+==========================================  ==============  ==============
+views                                       as written      measured arcs
+setup slack, SS, sign-off                   +15.8 ps        -22.5 ps
+hold slack, sign-off                        +5.6 ps         +4.4 ps
+slew over 320 ps, SS                        2 output ports  none
+flat timing, setup into partitions          -9.9 ps         -18.8 ps
+largest flat-to-views difference            28.8 ps         18.6 ps
+scan link into engine 3, before the ECO     not reported    -57.8 ps (GRT)
+==========================================  ==============  ==============
+
+The ms-2 figure of +15.8 ps was read on the views as written, which timed
+the scan links up to 112 ps better than flat timing (vw-1).

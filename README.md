@@ -44,10 +44,13 @@ measured with its own derates and setup and hold as tables over the input
 transition (run vw-1, `runs/vw-1.rst`), judged the partition (SIGNOFF
 PASS, the figures of run te-f2 in `runs/signoff.csv`), built the top again
 on those views and ran its ECO, which also buffers nets over the slew limit
-by sign-off's extraction. The top's verdict of ms-3 is given below under
-Open. On run ms-2's databases, the new views and the flat run's reference
-registers brought flat timing to a pass, with every group within 14.3 ps of
-the top's timing on the views (vw-1). Every open item stands in
+by sign-off's extraction. The top gave SIGNOFF FAIL on one item, slack:
+setup misses by 22.5 ps at SS in `func` on one of 6,158 endpoints, the scan
+link from `scan_in[6]` into `u_engine3/scan_in[0]`, which the views now time
+with the two delay cells behind that pin. Its slew over the limit is gone,
+and DRC, LVS, IR drop and every other item passed. Flat timing fails on the
+same link only (-18.8 ps), and flat timing and the views now agree within
+18.6 ps in every group. Every open item stands in
 `signoff/pending` with its figure and cause.
 
 Closed:
@@ -96,7 +99,12 @@ Closed:
   the final revision's bench and saturation run
 
 Open:
-- the top of run ms-3: its ECO and sign-off are not yet judged in this commit
+- the top's setup on the scan link from `scan_in[6]` into
+  `u_engine3/scan_in[0]`, -22.5 ps at SS (ms-3). The ECO resized one buffer
+  of the link by the placement estimate of nets that it then routed again,
+  which read the link 44.6 ps faster than routed. The next ECO judges those
+  nets by their routed parasitics
+- flat timing, on the same link only: -18.8 ps at SS (ms-3)
 - the base release, which follows sign-off at both levels
 - the final revision (SEC-DED node words): specified and reviewed
   (`doc/final_revision.rst`, `doc/design_review.rst` section 3); its RTL,
@@ -125,7 +133,7 @@ Open:
 The table gives each target of the statement of work against the latest
 measured figure, with the run that produced it. The RTL is the frozen RTL
 of e6b8a63. te-f2 used the flow of cc41734, ms-1 that of 1b4354c, ms-2
-that of 18a9fd9 with the ECO stage of c2b52f4, te-f3 the final
+that of 18a9fd9 with the ECO stage of c2b52f4, ms-3 that of caeec1a, te-f3 the final
 revision's RTL of 0d44661, and te-f5 its syndrome-select RTL with the
 flow of 06775eb. Sign-off
 figures are extracted and judged by `signoff`; figures at placement or
@@ -135,9 +143,9 @@ after the tree use estimated parasitics.
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz | SIGNOFF PASS, setup +12.1 ps (a vector input), stage path +165.0 ps | te-f2 |
 | hold, partition | 0 ps at SS and FF | +22.8 ps at SS, +6.1 ps at FF | te-f2 |
-| core clock at SS, top | 1.0 GHz | setup +15.8 ps at SS after the ECO, both modes | ms-2 |
-| hold, top | 0 ps at SS and FF | +5.6 ps at FF, scan inputs included | ms-2 |
-| flat timing | both levels together | hold +20.2 ps at SS, +5.6 ps at FF; setup -9.9 ps on a scan link into engine 3; views and netlists 26.0 to 28.8 ps apart on hold across the boundary | ms-2 |
+| core clock at SS, top | 1.0 GHz | setup -22.5 ps at SS on one scan link, every other endpoint met | ms-3 |
+| hold, top | 0 ps at SS and FF | +4.4 ps at FF, scan inputs included | ms-3 |
+| flat timing | both levels together | hold +20.0 ps at SS, +4.4 ps at FF; setup -18.8 ps on the same scan link; views and netlists within 18.6 ps in every group | ms-3 |
 | trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench |
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench |
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
@@ -145,11 +153,11 @@ after the tree use estimated parasitics.
 | partition outline | 2:1 at 54% for the final revision | 181.98 x 90.99 um; base 51.2% at its start; final revision 57.1% at its start with the syndrome-select stage, a miss of 3.1 points | te-f2, te-e4 |
 | channels between partitions | at most 12 um | 10.24 to 10.29 um | ms-1 |
 | SLVT share | at most 35% | 0% at both levels | te-f2, fc-f2 |
-| static IR drop | 1% partition, 2% top | partition 0.37% and 0.40%; top 1.56% and 1.50% | te-f2, ms-1 |
-| power at SS, workload | none | partition 49.75 mW; top 212.6 mW, partitions included | te-f2, ms-1 |
-| clock slew at TT | 60 ps | partition 24.5 ps; top 27.0 ps | te-f2, ms-1 |
-| port-register skew | 50 ps | partition 30.7 ps; top 21.7 ps | te-f2, ms-1 |
-| full scan | every flop | every flop on a chain; shift simulation passes the partition's three chains and the top's nine on the final netlists | te-f2, ms-2 |
+| static IR drop | 1% partition, 2% top | partition 0.37% and 0.40%; top 1.56% and 1.50% | te-f2, ms-3 |
+| power at SS, workload | none | partition 49.75 mW; top 212.6 mW, partitions included | te-f2, ms-3 |
+| clock slew at TT | 60 ps | partition 24.5 ps; top 42.6 ps | te-f2, ms-3 |
+| port-register skew | 50 ps | partition 30.7 ps; top 26.3 ps | te-f2, ms-3 |
+| full scan | every flop | every flop on a chain; shift simulation passes the partition's three chains and the top's nine on the final netlists | te-f2, ms-3 |
 | coverage | 90% of lines and branches | 99.3% and 99.1% (partition), 97.3% and 95.9% (top) | te-f2, bench |
 | mutants | 26 of 30, 14 of 20 | partition 28 of 30, 16 of 20; top 26 of 30, 19 of 20 | te-f2, bench |
 | bench time | 40 s | 27.9 s | bench |
@@ -187,8 +195,8 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
 floorplan and scan check, and the final revision's bench and its
-saturation run. It took about 21 minutes from a clean clone with an empty
-HOME (commit 7bd1bdd).
+saturation run. It took about 23 minutes from a clean clone with an empty
+HOME (commit be64fac, 1,394 s).
 Other targets:
 
 | Target | Result |
