@@ -210,8 +210,10 @@ final revision stay open until that revision is built.
        partition's derates, with setup and hold as tables over the input
        transition, and flat timing takes the top's reference registers
        for its port budgets: on ms-2's databases the two agree within
-       14.3 ps and flat timing passes (vw-1). Closed when run ms-3's top,
-       built on these views, passes sign-off and flat timing
+       14.3 ps and flat timing passes (vw-1). The top built on these
+       views agrees with flat timing within 18.6 ps (ms-3), and both read
+       the same miss, the scan link into ``u_engine3/scan_in[0]`` at
+       -22.5 and -18.8 ps; open with that link
 
 2. Second review
 ================
