@@ -158,3 +158,28 @@ scan link into engine 3, before the ECO     not reported    -57.8 ps (GRT)
 
 The ms-2 figure of +15.8 ps was read on the views as written, which timed
 the scan links up to 112 ps better than flat timing (vw-1).
+
+5. Final revision
+=================
+
+Beside ms-3, ``make signoff REVISION=final`` ran in the same checkout once
+the final revision's top had been built (commit caeec1a, 6 threads). It
+judged the final partition of run te-f5 again and ran the final top's ECO
+and sign-off.
+
+* The final partition gave SIGNOFF OPEN: 28 items passed, mutants among
+  them (27 of 30 with the bench's correction ladder), and electrical
+  stayed open on its pending row (``scan_in[1]`` meets its first scan flop
+  with no buffer). Its targets check failed on the known start
+  utilization (57.1% against 54%).
+* The final top's ECO (100:40) repaired setup to +5.5 ps and hold to
+  +8.0 ps in its own timing, needed no slew buffer, and routed 612 nets
+  again with no violation.
+* The final top's sign-off passed slack, electrical, frozen (ports, pins,
+  pin order and outline equal to the base's routed top of ms-3), routing,
+  LVS, IR drop and every other item that had finished by this record, and
+  failed mutants with 25 of 30 caught against 85%. Survivors 1 and 25 lie
+  in the syndrome-select compare of engine 0's stages 5 and 11, 3 in
+  engine 3's input clock gate, and 26 and 30 in the ring stop.
+* Its DRC, the verdict and the top's own checks (scan shift, flat timing)
+  had not finished when this record was written, and are not recorded.

@@ -118,8 +118,13 @@ Open:
   flop with no buffer between, since the scan stitch adds none at a chain
   input. It starts at 57.1% utilization against the 54% for which the
   outline was sized. The figures that moved between the revisions are in
-  `doc/final_revision.rst` section 7.5. Its top is routed and in its ECO,
-  not yet judged in this commit
+  `doc/final_revision.rst` section 7.5. Its top, built on the final
+  partition's views in the base's outline and pins (run ms-3 of the final
+  revision, `make signoff REVISION=final` in the working checkout), passed
+  slack, electrical, frozen (pins and outline equal to the base's routed
+  top), routing, LVS and IR drop, and fails mutants with 25 of 30 caught
+  against 85%. Its DRC, flat timing and verdict had not finished when this
+  was written (`runs/ms-3.rst` section 5)
 - the final revision's bench simulates 919 us in ten runs (58 s on a
   loaded machine), over the bench guideline of 40 s
 - counter saturation (FR-15) in CI starts from counters deposited near
