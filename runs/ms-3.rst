@@ -181,5 +181,16 @@ and sign-off.
   failed mutants with 25 of 30 caught against 85%. Survivors 1 and 25 lie
   in the syndrome-select compare of engine 0's stages 5 and 11, 3 in
   engine 3's input clock gate, and 26 and 30 in the ring stop.
-* Its DRC, the verdict and the top's own checks (scan shift, flat timing)
-  had not finished when this record was written, and are not recorded.
+* DRC then passed, and the final top's verdict was:
+
+  .. code-block:: text
+
+     SIGNOFF FAIL flow_classifier_final (not signed off): 28 passed; failed:
+       mutants, record; open: levels; not applicable: antenna, rebuilt, faults
+     figures: setup_slack_ns=0.00097 hold_slack_ns=0.007501 power_mw=219.81
+       cell_area_um2=1971.7 wire_length_um=1.608e+05
+
+  Record failed because the run was made without ``--record`` and
+  ``runs/signoff.csv`` has no row of the final top; levels is open because
+  the final partition is. The top's flat timing had not finished when
+  this record was written, and is not recorded.

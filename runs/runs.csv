@@ -39,4 +39,4 @@ ms-2,flow_classifier,c2b52f4,eco,0.016,0.000,0.006,0,0,1981,"second whole make s
 te-f5,tree_engine,caeec1a,final,0.039,0.000,0.002,0,0,3529,"final revision te-f5 to GDS and signed off: stage path met +39.5 ps at SS, hold +2.3 ps, frozen ports and pins pass; SIGNOFF FAIL on electrical (no buffer at scan_in[1]) and mutants (19 of 30)"
 vw-1,flow_classifier,caeec1a,views,0.012,,0.006,,,,"views with derated, slew-indexed arcs and the top's reference registers in flat timing, on ms-2's databases: flat timing passes, setup into partitions +11.7 ps flat, largest flat-to-views difference 14.3 ps (was 28.8)"
 ms-3,flow_classifier,caeec1a,eco,-0.023,-0.023,0.004,0,0,1971,"make signoff in the working checkout on the views of vw-1; partition SIGNOFF PASS (te-f2 figures); top rebuilt and ECO'd: electrical passes (three ring outputs buffered by the extraction), SIGNOFF FAIL on slack only: scan link scan_in[6] to u_engine3/scan_in[0] -22.5 ps at SS; flat timing fails on the same link (-18.8 ps), views within 18.6 ps of flat"
-ms-3f,flow_classifier,caeec1a,eco,,,,0,,,"make signoff REVISION=final beside ms-3: final partition SIGNOFF OPEN (electrical pending: no buffer at scan_in[1]; mutants 27 of 30); final top after ECO passes slack, electrical, frozen, routing, LVS, IR; fails mutants 25 of 30; DRC, flat timing and verdict not finished at the record"
+ms-3f,flow_classifier,caeec1a,eco,0.001,0.000,0.008,0,0,1972,"make signoff REVISION=final beside ms-3: final partition SIGNOFF OPEN (electrical pending: no buffer at scan_in[1]; mutants 27 of 30); final top after ECO passes slack, electrical, frozen, routing, LVS, IR; DRC passes; setup +1.0 ps, hold +7.5 ps; SIGNOFF FAIL on mutants 25 of 30 and the missing record row, partition level open; flat timing not finished at the record"

@@ -122,9 +122,11 @@ Open:
   partition's views in the base's outline and pins (run ms-3 of the final
   revision, `make signoff REVISION=final` in the working checkout), passed
   slack, electrical, frozen (pins and outline equal to the base's routed
-  top), routing, LVS and IR drop, and fails mutants with 25 of 30 caught
-  against 85%. Its DRC, flat timing and verdict had not finished when this
-  was written (`runs/ms-3.rst` section 5)
+  top), routing, LVS, IR drop and DRC, with setup +1.0 ps at SS and hold
+  +7.5 ps. It gives SIGNOFF FAIL on mutants (25 of 30 caught against 85%)
+  and on its missing record row, with the partition's level open. Its flat
+  timing had not finished when this was written (`runs/ms-3.rst`
+  section 5)
 - the final revision's bench simulates 919 us in ten runs (58 s on a
   loaded machine), over the bench guideline of 40 s
 - counter saturation (FR-15) in CI starts from counters deposited near
