@@ -416,13 +416,14 @@ flow_classifier-power-sources: $(BUILD)/flow_classifier/stamp/floorplan.done
 	  RUN_LOG_NAME_STEM=2_9_power_sources run
 
 # Routed pictures for the documents, from the final report's image of each
-# level (ImageMagick)
+# level (ImageMagick), named by revision (LEVEL_routed.png for the base,
+# LEVEL_final_routed.png for the final revision)
 .PHONY: images
 # A level after its ECO is pictured from the ECO's report
 images: $(BUILD)/tree_engine/stamp/final.done $(BUILD)/flow_classifier/stamp/final.done
 	$(foreach level,tree_engine flow_classifier, \
 	  convert $(BUILD)/$(level)/reports/asap7/$(level)/$(if $(wildcard $(BUILD)/$(level)/stamp/eco.done),eco,base)/final_routing.webp.png \
-	    -resize 900x -colors 64 doc/images/$(level)_routed.png &&) true
+	    -resize 900x -colors 64 doc/images/$(level)$(SIGNOFF_SUFFIX)_routed.png &&) true
 
 # ----------------------------------------------------------------------
 # Hand-off views
