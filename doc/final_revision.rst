@@ -720,8 +720,43 @@ static IR drop, VDD and VSS                 0.37%, 0.40%     0.35%, 0.37%
 
 The worst setup path of both revisions is a vector input, so the stage
 path of the final revision lies above its worst figure. Insertion is in
-ps. The top's figures of the final revision follow its sign-off (run
-ms-4f, ``runs/ms-4.rst``).
+ps.
+
+The top's figures of both revisions are listed below, each from sign-off
+of the top after its ECO: run ms-5 for the base and run ms-5f for the
+final revision (``runs/ms-5.rst``), both on the partitions and tops to GDS
+of runs ms-4 and ms-4f. Insertion is the ``clk`` arrival at the top's own
+registers from the pin, from the project's clock report. The power and
+the IR drop include the four partitions, each with the power of its own
+revision's run.
+
+==========================================  ===============  ===============
+Figure                                      Base (ms-5)      Final (ms-5f)
+==========================================  ===============  ===============
+synthesized cells of the top                9,968            9,887
+placed cells of the top                     12,534           12,559
+cell area of the top                        1,972 um2        1,980 um2
+cells of all levels                         77,190           111,418
+wire length of the top                      159,725 um       159,396 um
+setup slack at SS                           +22.3 ps         +28.8 ps
+setup slack at TT                           +145.1 ps        +139.2 ps
+hold slack at SS                            +19.9 ps         +18.5 ps
+hold slack at FF                            +4.4 ps          +1.8 ps
+``clk`` insertion at SS, top registers      444.4 to 500.3   420.2 to 464.1
+``clk`` spread at SS, top registers         55.9 ps          43.9 ps
+power at SS, workload                       212.6 mW         219.8 mW
+static IR drop, VDD and VSS                 1.56%, 1.50%     1.62%, 1.55%
+ECO before repair: setup, hold              -17.5, -16.6 ps  +38.9, -10.9 ps
+slew buffers by the extraction              3                1
+flat timing: setup at SS, hold at FF        +25.8, +4.4 ps   +31.2, +1.8 ps
+==========================================  ===============  ===============
+
+The top's worst setup path in both revisions is a scan link from the
+south edge into engine 3. The top's worst hold path at FF lies between
+its own registers in both. The final revision's cells of all levels, as
+sign-off counts them, are 44% above the base's; most of the growth is in
+the four partitions, whose placed cells grow from 19,412 to 26,652 each
+(table above).
 
 8. Verification
 ===============

@@ -329,6 +329,11 @@ differences below (final revision section 7.2, interface section 10).
 * The final partition's scan stitch puts a buffer behind each
   ``scan_in`` pin. The chains, their order and their lengths at the ports
   are as in the base.
+* The top's ``clk`` insertion at its own registers is 420.2 to 464.1 ps
+  at SS in the final revision (run ms-5f), against 444.4 to 500.3 ps in
+  the base (run ms-5); the mean at the partition's registers is 255 ps
+  against 260 ps (final revision section 7.5). Both revisions meet the
+  same port budgets in sign-off.
 
 Latency, rate, port timing and the reset sequence are as in the base.
 The figures that moved between the revisions (cells, area, utilization,

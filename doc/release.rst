@@ -65,11 +65,28 @@ signoff NUM_CORES=6`` on the tag is expected to give the databases of
 ms-4; it has not been run on the tag itself.
 
 After the tag, ``flow/scripts/eco_route.tcl``, which the ECO stage of
-both revisions reads, gained a second route that runs only when detailed
-routing stops with DRT-1231. The base's ECO routes of ms-4 ended without
-that error, so the base's results stand. The stage's content stamp makes
-the base's ECO run again once on a later checkout; no base run with the
-changed script has been made.
+both revisions reads, changed twice. Commit 089cd75 gave it a second
+route that runs only when detailed routing stops with DRT-1231; commit
+d89f236 takes the clock tree's non-default rule off before the ECO's
+route (``runs/ms-5.rst`` section 2). The second change acts on every ECO,
+so the base's top was judged again: run ms-5 resumed ``make signoff
+NUM_CORES=6 SIGNOFF_FLAGS=--record`` in ms-4's checkout at d89f236, on
+ms-4's levels to GDS, and the top after its ECO gave SIGNOFF PASS with 28
+items again:
+
+=============================  ===============  ===============
+Figure                         ms-4             ms-5
+=============================  ===============  ===============
+setup at SS                    +22.1 ps         +22.3 ps
+hold at SS, FF                 +20.0, +4.4 ps   +19.9, +4.4 ps
+flat timing, setup at SS       +25.3 ps         +25.8 ps
+wire length                    159,732 um       159,725 um
+=============================  ===============  ===============
+
+The partition's sign-off repeated ms-4's figures, and the project's own
+checks passed at both levels. ``runs/signoff.csv`` holds ms-5's figures
+of the top from then on. The base as built from tag ``1.0`` is the base of
+ms-5; the tag ``base-1.0`` keeps the ECO route of ms-4.
 
 1.4 Open at the release
 -----------------------
@@ -85,10 +102,79 @@ changed script has been made.
 * The statement of work's SRAMs have typical-only abstract models, so
   every figure that rests on SRAM timing or power is an estimate.
 
-2. Final revision
-=================
+2. Final revision, 1.0
+======================
 
-The final revision (SEC-DED node words) is not released. Its partition
-gave SIGNOFF PASS in run ms-4f (a clean checkout of 4f26538). Its top's
-ECO stopped with DRT-1231 in detailed routing in that run, and the top is
-not signed off (``runs/ms-4.rst`` section 5).
+2.1 What is released
+--------------------
+
+The final revision (SEC-DED node words, ``doc/final_revision.rst``) at
+both levels, ``tree_engine`` and ``flow_classifier``, in the base's
+outlines, ports, pins, pin order and macros, as built by ``make signoff
+REVISION=final``, together with the base as in section 1.3. The final
+revision's RTL is that of ``rtl/final/`` over ``rtl/``, unchanged since
+commit d50bd9a.
+
+2.2 Runs
+--------
+
+Run ms-4f cloned commit 4f26538 into an empty folder beside ms-4 and ran
+``make signoff REVISION=final NUM_CORES=6 SIGNOFF_FLAGS=--record``. It
+built both levels from the RTL to GDS and signed off the partition; the
+top's ECO stopped there with DRT-1231 (``runs/ms-4.rst`` section 5). Run
+ms-5f resumed the same command in the same checkout, moved to commit
+d89f236, on ms-4f's build: the stages to GDS and the partition's views
+were reused by their content stamps, and the partition's sign-off, the
+top's ECO, the top's sign-off and the own checks of both levels ran
+(``runs/ms-5.rst``). The final revision's ``[frozen]`` check read the
+base's routed levels of ms-4 and ms-5.
+
+======================  =========================================================
+Level                   Verdict of ``signoff run``
+======================  =========================================================
+``tree_engine``         SIGNOFF PASS, 28 items, in ms-4f and again in ms-5f;
+                        setup +37.6 ps at SS, hold +4.8 ps at FF; frozen ports,
+                        pins, pin order and outline unchanged
+``flow_classifier``     SIGNOFF PASS, 29 items, in ms-5f; setup +28.8 ps at SS,
+                        hold +1.8 ps at FF; frozen ports, pins, pin order and
+                        outline unchanged
+======================  =========================================================
+
+The project's own checks of ms-5f: scan shift of the partition's three
+chains and the top's nine, the clock reports at SS, TT and FF of both
+levels, the four-state run on the final revision's RTL, the top's
+targets, and flat timing of both levels together (setup +31.2 ps at SS,
+hold +18.5 ps at SS and +1.8 ps at FF, flat and views within 14.8 ps in
+every group) passed. The partition's targets check failed on the start
+utilization, as listed in section 2.4.
+
+``make handoff REVISION=final`` on ms-5f's build, and ``make handoff`` on
+ms-5's, wrote the hand-off views of both revisions (integration notes
+section 9).
+
+2.3 Commit
+----------
+
+The release is tagged ``1.0``. The tagged commit holds the records of
+runs ms-5 and ms-5f on top of commit d89f236; its changes after d89f236
+are the documents, run records, the pictures and the name of the final
+revision's pictures in ``make images``. None of them is a flow input.
+
+2.4 Open at the release
+-----------------------
+
+* The final partition starts at 57.1% utilization against the 54% +- 1.5
+  for which the outline was sized (``doc/final_revision.rst`` section
+  7.3). ``make tree_engine-targets REVISION=final`` fails on it, so
+  ``make signoff REVISION=final`` ends with a failed step. The partition
+  routes and signs off at 58.6% after route.
+* No single uninterrupted ``make signoff REVISION=final`` from a clean
+  checkout of the released commit has been run; the release rests on
+  ms-4f and its resumption ms-5f, as stated in section 2.2.
+* The final top's hold margin at FF is +1.8 ps.
+* The final revision's bench takes 77 s on a loaded machine, against the
+  bench guideline of 40 s.
+* The statement of work's SRAMs have typical-only abstract models, so
+  every figure that rests on SRAM timing or power is an estimate.
+* The locked limits' cell counts are twice the statement of work's
+  estimates; nothing fails on them.

@@ -7,15 +7,48 @@ flow_classifier,core_area_um2,118853
 flow_classifier,die_area_um2,119012
 flow_classifier,excepted_endpoints,1512
 flow_classifier,exceptions,28
-flow_classifier,hold_slack_ns,0.004437
+flow_classifier,hold_slack_ns,0.004384
 flow_classifier,latency_bound_slack_cycles,1
 flow_classifier,max_delays_ns,11
 flow_classifier,period_ns,1
 flow_classifier,power_mw,212.625
-flow_classifier,setup_slack_ns,0.022064
+flow_classifier,setup_slack_ns,0.022316
 flow_classifier,synth_cells,9968
 flow_classifier,timed_endpoints,12414
-flow_classifier,wire_length_um,159732
+flow_classifier,wire_length_um,159725
+flow_classifier_final,bench_changed_verdicts,0
+flow_classifier_final,bench_double_burst_triggers,80
+flow_classifier_final,bench_double_burst_uncorrectable,80
+flow_classifier_final,bench_double_burst_unknown,80
+flow_classifier_final,bench_node_case_corrected_vectors,136
+flow_classifier_final,bench_node_case_misses,0
+flow_classifier_final,bench_node_corrected_vectors,80
+flow_classifier_final,bench_node_double_cases,71
+flow_classifier_final,bench_node_rewritten_vectors,0
+flow_classifier_final,bench_node_separating_cases,52
+flow_classifier_final,bench_node_single_cases,68
+flow_classifier_final,bench_node_uncorrectable_vectors,142
+flow_classifier_final,bench_tree_depth,16
+flow_classifier_final,bench_trigger_latency_cycles,33
+flow_classifier_final,bench_unknown_verdicts,0
+flow_classifier_final,bench_verdicts_per_1000_cycles,500
+flow_classifier_final,bench_workload_triggers,80
+flow_classifier_final,cell_area_um2,1979.91
+flow_classifier_final,core_area_um2,118853
+flow_classifier_final,die_area_um2,119012
+flow_classifier_final,double_burst_missed,0
+flow_classifier_final,double_burst_uncounted,0
+flow_classifier_final,excepted_endpoints,1512
+flow_classifier_final,exceptions,28
+flow_classifier_final,hold_slack_ns,0.001811
+flow_classifier_final,latency_bound_slack_cycles,1
+flow_classifier_final,max_delays_ns,11
+flow_classifier_final,period_ns,1
+flow_classifier_final,power_mw,219.837
+flow_classifier_final,setup_slack_ns,0.028782
+flow_classifier_final,synth_cells,9887
+flow_classifier_final,timed_endpoints,12414
+flow_classifier_final,wire_length_um,159396
 tree_engine,bench_tree_depth,16
 tree_engine,bench_trigger_latency_cycles,33
 tree_engine,bench_verdicts_per_1000_cycles,500

@@ -26,6 +26,12 @@ band (ms-1).
 ![tree_engine clock](doc/images/tree_engine_clocks.png)
 ![flow_classifier clock](doc/images/flow_classifier_clocks.png)
 
+The final revision's top after its ECO (run ms-5f): the four partitions
+in the east, the record SRAMs in two columns in the west, and the top's
+logic between them, in the base's outline and pins.
+
+![flow_classifier final routed](doc/images/flow_classifier_final_routed.png)
+
 ## Status
 
 The RTL is frozen at commit e6b8a63. Later RTL changes need a reason from
@@ -47,10 +53,22 @@ reports, the targets, the four-state run and flat timing passed in the
 same run. The base has one known functional miss, listed under Open: a
 ring reset of exactly one `ring_clk` period.
 
-The final revision is not released. Its partition gave SIGNOFF PASS in
-run ms-4f, beside ms-4 from a clean checkout of the same commit; its top's
-ECO stopped there with DRT-1231, and the top is not signed off. Every open
-item stands in `signoff/pending` or below.
+The final revision is released as `1.0` (`doc/release.rst` section 2).
+Its partition gave SIGNOFF PASS in run ms-4f, beside ms-4 from a clean
+checkout of the same commit, with 28 items (setup +37.6 ps at SS, hold
++4.8 ps at FF). Its top reached GDS in ms-4f, and its ECO and sign-off
+ran in run ms-5f, which resumed `make signoff REVISION=final` in the same
+checkout at commit d89f236 (`runs/ms-5.rst`): SIGNOFF PASS with 29 items
+(setup +28.8 ps at SS, hold +1.8 ps at FF), with the base's ports, pins,
+pin order and outline unchanged. Scan shift, the clock reports, the top's
+targets and flat timing passed. The partition's targets check fails on
+the final revision's start utilization (57.1% against 54% +- 1.5), a
+listed miss. The ECO route's change of d89f236 was also run on the base
+(run ms-5): the base's top gave SIGNOFF PASS again with setup +22.3 ps and
+hold +4.4 ps. Neither run of d89f236 was one `make signoff` from a clean
+checkout of that commit: both reused the levels to GDS that ms-4 and ms-4f
+built from 4f26538, whose flow inputs for those stages are the same.
+Every open item stands in `signoff/pending` or below.
 
 Closed:
 - specification, interface, integration notes, review tables of both
@@ -97,6 +115,17 @@ Closed:
   repairs setup with a 50 ps margin, which closed the scan link into
   engine 3 (fc-eco3); the base top's SIGNOFF PASS with flat timing,
   scan shift, clock reports and targets passing (fc-eco3)
+- the ECO route takes the clock tree's non-default rule off before it
+  routes, which cleared the clock nets' spacing markers against the rails
+  and the DRT-1231 stop of the final top's ECO (ms-5, ms-5f)
+- the final revision: specified and reviewed (`doc/final_revision.rst`,
+  `doc/design_review.rst` section 3); RTL, model and bench; the stage in
+  the syndrome-select form, proved equal to the decode-first form
+  (`tb/final/unit/stage_equivalence.sh`); both levels signed off in the
+  base's outlines and pins (ms-4f, ms-5f), with flat timing, scan shift,
+  clock reports and the top's targets passing
+- hand-off views of both revisions (`make handoff`, `make handoff
+  REVISION=final`; integration notes section 9)
 - CI: model tests, lock, design, bench, coverage, mutants, `--early` at
   both levels, the partition's flow through placement with its check,
   the final revision's bench and saturation run
@@ -110,24 +139,15 @@ Open:
   least two periods (`doc/integration.rst` section 5). The final
   revision's top fixes it (`doc/final_revision.rst` section 7.2), and `make
   final-short-ring-reset` passes in CI
-- the final revision (SEC-DED node words): specified and reviewed
-  (`doc/final_revision.rst`, `doc/design_review.rst` section 3); its RTL,
-  model and bench pass the final revision's bench and goals. The stage is
-  built in the syndrome-select form, proved equal to the decode-first form
-  (`tb/final/unit/stage_equivalence.sh`). Its partition, with a buffer at
-  each chain input (`flow/scripts/scan_inputs.tcl`), gave SIGNOFF PASS in
-  run ms-4f with 28 items (setup +37.6 ps at SS, hold +4.8 ps at FF), its
-  ports, pins, pin order and outline equal to the base's. Its top reached
-  GDS in ms-4f, and its ECO's detailed route stopped with DRT-1231 on a
-  scan pin that no changed cell touches. The ECO's route now routes every
-  wire again from the same guides on that error; a rerun with it had not
-  finished at this commit, so the final top is not signed off and release
-  1.0 waits. In run ms-3f an earlier final top passed slack (setup
-  +1.0 ps, hold +7.5 ps), frozen, routing, LVS, IR drop and DRC
 - the final partition starts at 57.1% utilization against the 54% +- 1.5
   for which the outline was sized, and `make tree_engine-targets
   REVISION=final` fails on it, so `make signoff REVISION=final` ends with
-  a failed step (`runs/ms-4.rst` section 5.1)
+  a failed step (`runs/ms-4.rst` section 5.1, `runs/ms-5.rst` section 4).
+  The final revision is released with this miss
+- the final top's hold margin at FF is +1.8 ps after its ECO (ms-5f), the
+  smallest of any level; it passes, with no margin left for a change
+- release 1.0 was judged by a resumed `make signoff` (ms-4f, then ms-5f),
+  not by one uninterrupted run from a clean checkout of its commit
 - the final revision's bench simulates 1,100 us in twelve runs (77 s on a
   loaded machine), over the bench guideline of 40 s
 - the final top's mutants reach 27 of 30 and 19 of 20 with the nibble
@@ -147,8 +167,9 @@ of e6b8a63. te-f2 used the flow of cc41734, ms-1 that of 1b4354c, ms-2
 that of 18a9fd9 with the ECO stage of c2b52f4, ms-3 that of caeec1a,
 fc-eco3 the top of ms-3 with the ECO stage of 7f0baec, te-f3 the final
 revision's RTL of 0d44661, te-f5 its syndrome-select RTL with the
-flow of 06775eb, and ms-4 and ms-4f both revisions from clean checkouts
-of 4f26538. Sign-off
+flow of 06775eb, ms-4 and ms-4f both revisions from clean checkouts
+of 4f26538, and ms-5 and ms-5f the tops' ECO, sign-off and own checks of
+both revisions at d89f236 on the builds of ms-4 and ms-4f. Sign-off
 figures are extracted and judged by `signoff`; figures at placement or
 after the tree use estimated parasitics.
 
@@ -156,9 +177,9 @@ after the tree use estimated parasitics.
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz | SIGNOFF PASS, setup +12.1 ps (a vector input), stage path +165.0 ps | ms-4, te-f2 |
 | hold, partition | 0 ps at SS and FF | +22.8 ps at SS, +6.1 ps at FF | ms-4 |
-| core clock at SS, top | 1.0 GHz | SIGNOFF PASS, setup +22.1 ps at SS (the scan link into engine 3) | ms-4 |
-| hold, top | 0 ps at SS and FF | +20.0 ps at SS, +4.4 ps at FF, scan inputs included | ms-4 |
-| flat timing | both levels together | passes: setup +25.3 ps at SS, hold +20.0 ps at SS and +4.4 ps at FF; views and netlists within 18.6 ps in every group | ms-4 |
+| core clock at SS, top | 1.0 GHz | SIGNOFF PASS, setup +22.3 ps at SS (the scan link into engine 3); +22.1 ps in ms-4 | ms-5 |
+| hold, top | 0 ps at SS and FF | +19.9 ps at SS, +4.4 ps at FF, scan inputs included | ms-5 |
+| flat timing | both levels together | passes: setup +25.8 ps at SS, hold +19.9 ps at SS and +4.4 ps at FF; views and netlists within 18.7 ps in every group | ms-5 |
 | trigger latency | at most 18 + D = 34 cycles | 33 cycles | bench |
 | throughput | one verdict every two cycles | 500 per 1,000 cycles | bench |
 | tree depth | 12 to 16 | 16 | `runs/cell_count.rst` |
@@ -179,7 +200,8 @@ after the tree use estimated parasitics.
 | final revision, error counters | saturate at 0xFFFF | five counters held at 0xFFFF for 16 vectors or 3 record errors past the limit, counted up from a deposit | saturation run |
 | final revision, mutants | 26 of 30, 14 of 20 | partition 27 of 30, 18 of 20; top 27 of 30, 19 of 20 | final bench |
 | final revision, bench time | 40 s | 77 s on a loaded machine, `node_errors` 461 us of the 1,100 us simulated; a miss | final bench |
-| final revision, stage path | 1.0 GHz | partition SIGNOFF PASS: setup +37.6 ps at SS (a vector input), hold +4.8 ps at FF (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route; the final top is not signed off | ms-4f, te-f3 |
+| final revision, stage path | 1.0 GHz | partition SIGNOFF PASS: setup +37.6 ps at SS (a vector input), hold +4.8 ps at FF (syndrome select, repair aimed at 40 ps); decode first missed by 49.2 ps after route | ms-4f, te-f3 |
+| final revision, top | 1.0 GHz in the base's outline and pins | SIGNOFF PASS, 29 items: setup +28.8 ps at SS, hold +18.5 ps at SS and +1.8 ps at FF, frozen pins and outline unchanged, IR drop 1.62% and 1.55%, 219.8 mW; flat timing passes (setup +31.2 ps, hold +1.8 ps at FF) | ms-5f |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
@@ -202,8 +224,8 @@ REVISION=final` runs the final revision's sign-off.
 
 | Release | Revision | Commit | Judged by | Verdicts | Open |
 |---|---|---|---|---|---|
-| `base-1.0` | base (parity node words) | tag `base-1.0`, flow inputs of 4f26538 | `make signoff` from a clean checkout of 4f26538 (run ms-4) | SIGNOFF PASS `tree_engine` (27 items) and `flow_classifier` (28 items); scan shift, clock reports, targets, four-state and flat timing pass | one-period ring reset (integration notes section 5) |
-| 1.0 | final (SEC-DED node words) | not released | `make signoff REVISION=final` (run ms-4f) | partition SIGNOFF PASS (28 items); top not signed off | the final top's ECO route; start utilization 57.1% against 54% |
+| `base-1.0` | base (parity node words) | tag `base-1.0`, flow inputs of 4f26538 | `make signoff` from a clean checkout of 4f26538 (run ms-4); the top's ECO again at d89f236 (run ms-5) | SIGNOFF PASS `tree_engine` (27 items) and `flow_classifier` (28 items) in both; scan shift, clock reports, targets, four-state and flat timing pass | one-period ring reset (integration notes section 5) |
+| `1.0` | final (SEC-DED node words) and base | tag `1.0` | `make signoff REVISION=final` from a clean checkout of 4f26538 (run ms-4f), resumed at d89f236 for the top's ECO and sign-off (run ms-5f) | SIGNOFF PASS `tree_engine_final` (28 items) and `flow_classifier_final` (29 items); scan shift, clock reports, the top's targets, four-state and flat timing pass | partition start utilization 57.1% against 54% +- 1.5 (targets check fails); final bench 77 s against 40 s |
 
 The release record is `doc/release.rst`. To build a release, check out
 its tag and run `make signoff NUM_CORES=6`, then `make handoff` for its
