@@ -242,7 +242,9 @@ at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
 floorplan and scan check, and the final revision's bench and its
 saturation run. It took about 20 minutes from a clean clone with an
-empty HOME (commit 41413ae, 1,188 s, beside a 6-thread routing run).
+empty HOME (commit 8c1c05f, 1,011 s, beside the end of two 6-thread
+sign-off runs; the commits after it change documents, run records and
+pictures only).
 Other targets:
 
 | Target | Result |
