@@ -143,7 +143,12 @@ Open:
   for which the outline was sized, and `make tree_engine-targets
   REVISION=final` fails on it, so `make signoff REVISION=final` ends with
   a failed step (`runs/ms-4.rst` section 5.1, `runs/ms-5.rst` section 4).
-  The final revision is released with this miss
+  Three forms of inline correction were built in the base's outline, and
+  only the decode-first form (53.1%) meets the target, with a stage path
+  49.2 ps short of 1.0 GHz (te-e2, te-e4, te-f3). The miss stands in
+  `signoff/pending` with its figure. The final revision is therefore not
+  signed off in the sense of the statement of work, although both of its
+  levels give SIGNOFF PASS, and it is released with this miss
 - the final top's hold margin at FF is +1.8 ps after its ECO (ms-5f), the
   smallest of any level; it passes, with no margin left for a change
 - release 1.0 was judged by a resumed `make signoff` (ms-4f, then ms-5f),
