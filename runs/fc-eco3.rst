@@ -85,17 +85,17 @@ on the ECO's database read:
 The table below compares the link in ms-3 and in fc-eco3, by sign-off's
 extraction at SS.
 
-=================================  ==============  ==============
-Item                               ms-3            fc-eco3
-=================================  ==============  ==============
-Link buffers                       BUFx3, 2 BUFx4f 3 BUFx12f
-Arrival at the partition pin       1,151.8 ps      1,115.9 ps
-Transition at the pin              135.1 ps        113.3 ps
-Setup of the view at the pin       31.5 ps         22.9 ps
-Slack                              -22.5 ps        +22.1 ps
-Worst setup of the top             -22.5 ps        +22.1 ps
-Worst hold of the top              +4.4 ps         +4.4 ps
-=================================  ==============  ==============
+=================================  ================  ================
+Item                               ms-3              fc-eco3
+=================================  ================  ================
+Link buffers                       BUFx3, 2 BUFx4f   3 BUFx12f
+Arrival at the partition pin       1,151.8 ps        1,115.9 ps
+Transition at the pin              135.1 ps          113.3 ps
+Setup of the view at the pin       31.5 ps           22.9 ps
+Slack                              -22.5 ps          +22.1 ps
+Worst setup of the top             -22.5 ps          +22.1 ps
+Worst hold of the top              +4.4 ps           +4.4 ps
+=================================  ================  ================
 
 The repair's estimate (+40.9 ps) and the routed figure (+22.1 ps) are
 18.8 ps apart, inside the 50 ps margin.

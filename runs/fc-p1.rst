@@ -2,9 +2,9 @@
 .. fc-p1.rst    First pass of the top, clock tree trials
 .. ======================================================================
 
-===========================================
+===============================================
 fc-p1: first pass of the top, clock tree trials
-===========================================
+===============================================
 
 1. Run
 ======
@@ -38,19 +38,25 @@ The trials below were run on the same placement, each to the end of the
 tree step and its repair. Figures are worst setup and hold at SS and FF
 with placement parasitics after repair.
 
-=======================================================  ========  ========
-Trial                                                    Setup ps  Hold ps
-=======================================================  ========  ========
-stock builder, partitions and SRAMs on it                stopped (RSZ-0060)
-partitions held back, each tapping the tree where its    -188.7    -169.2
-arrival plus its view's insertion delay meets the
-registers' (cts_post.tcl)
-as above, buffers every 60 um, clusters of 50 to 60 um   -96.7     -34.5
-as above, without insertion-delay balancing              -379.7    +2.2
-as above, clusters of 30 to 40 um, balanced levels       -192.0    n/a
-record SRAMs also held back and hung on register leaves  stopped (RSZ-0060)
-early leaves delayed to the mean arrival, 8 rounds       -457.5    -571.9
-=======================================================  ========  ========
++---------------------------------------------------------+-------------------+----------+
+| Trial                                                   | Setup ps          | Hold ps  |
++=========================================================+===================+==========+
+| stock builder, partitions and SRAMs on it               | stopped, RSZ-0060 |          |
++---------------------------------------------------------+-------------------+----------+
+| partitions held back, each tapping the tree where its   | -188.7            | -169.2   |
+| arrival plus its view's insertion delay meets the       |                   |          |
+| registers' (cts_post.tcl)                               |                   |          |
++---------------------------------------------------------+-------------------+----------+
+| as above, buffers every 60 um, clusters of 50 to 60 um  | -96.7             | -34.5    |
++---------------------------------------------------------+-------------------+----------+
+| as above, without insertion-delay balancing             | -379.7            | +2.2     |
++---------------------------------------------------------+-------------------+----------+
+| as above, clusters of 30 to 40 um, balanced levels      | -192.0            | n/a      |
++---------------------------------------------------------+-------------------+----------+
+| record SRAMs also held back and hung on register leaves | stopped, RSZ-0060 |          |
++---------------------------------------------------------+-------------------+----------+
+| early leaves delayed to the mean arrival, 8 rounds      | -457.5            | -571.9   |
++---------------------------------------------------------+-------------------+----------+
 
 The third trial was taken into the flow. Its registers still arrive
 between 264 and 618 ps, because the gated branches and the east band lie

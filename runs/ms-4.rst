@@ -2,9 +2,9 @@
 .. ms-4.rst    Whole make signoff from clean checkouts, both revisions
 .. ======================================================================
 
-==================================================================
+===================================================================
 ms-4 and ms-4f: make signoff from clean checkouts of commit 4f26538
-==================================================================
+===================================================================
 
 1. Runs
 =======

@@ -2,9 +2,9 @@
 .. te-g1.rst    Global route trial of the partition at depth 16
 .. ======================================================================
 
-==================================================
+====================================================
 te-g1: global route trial of the partition, depth 16
-==================================================
+====================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. te-p1.rst    First pass of the partition to GDS and sign-off
 .. ======================================================================
 
-=====================================================
+======================================================
 te-p1: first pass of the partition to GDS and sign-off
-=====================================================
+======================================================
 
 1. Run
 ======
