@@ -154,7 +154,13 @@ Open:
 - release 1.0 was judged by a resumed `make signoff` (ms-4f, then ms-5f),
   not by one uninterrupted run from a clean checkout of its commit
 - the final revision's bench simulates 1,100 us in twelve runs (77 s on a
-  loaded machine), over the bench guideline of 40 s
+  loaded machine in ms-4f, 57 to 66 s in three later runs beside two
+  sign-off runs), over the bench guideline of 40 s. Ring frames set the
+  floor: `node_errors` spends 415 of its 461 us on 4,148 frames of 100 ns,
+  each a node write or a read that a case checks. Streaming the ring
+  commands and overlapping independent steps was tried and cut the
+  simulated time by 3.9% only (1,057 us), within the spread of the wall
+  time, so the bench stays as released
 - the final top's mutants reach 27 of 30 and 19 of 20 with the nibble
   cases of `node_errors`. The three survivors cannot change an output and
   are listed in `tb/test_plan.rst` section 4
