@@ -88,6 +88,13 @@ checks passed at both levels. ``runs/signoff.csv`` holds ms-5's figures
 of the top from then on. The base as built from tag ``1.0`` is the base of
 ms-5; the tag ``base-1.0`` keeps the ECO route of ms-4.
 
+Run ms-7 (``runs/ms-7.rst``) then ran ``make signoff NUM_CORES=6
+SIGNOFF_FLAGS=--record`` whole in a clean checkout of tag ``1.0``, in
+4 h 21 min. Both levels gave SIGNOFF PASS with ms-5's figures, every own
+check passed, and ``make`` ended with exit status 0. Its netlists and
+SPEF files of both levels equal those of ms-4 with the ECO of ms-5, apart
+from the date line of each SPEF.
+
 1.4 Open at the release
 -----------------------
 
@@ -152,6 +159,17 @@ utilization, as listed in section 2.4.
 ms-5's, wrote the hand-off views of both revisions (integration notes
 section 9).
 
+Run ms-7f (``runs/ms-7.rst``) then ran ``make signoff REVISION=final
+NUM_CORES=6 SIGNOFF_FLAGS=--record`` whole in a clean checkout of tag
+``1.0``, beside ms-7, with nothing resumed or run by hand. It took 4 h 39
+min and repeated the figures above at both levels, including ``frozen``
+and flat timing. The project's own checks all passed except the
+partition's targets check, which failed on the start utilization alone,
+so ``make`` ended with a failed step. ``make handoff REVISION=final`` and
+``make handoff`` built both revisions' views again from ms-7f's and ms-7's
+builds. Release 1.0 therefore rests on ms-7f and ms-7, and ms-4f and
+ms-5f are its earlier record.
+
 2.3 Commit
 ----------
 
@@ -167,10 +185,11 @@ revision's pictures in ``make images``. None of them is a flow input.
   for which the outline was sized (``doc/final_revision.rst`` section
   7.3). ``make tree_engine-targets REVISION=final`` fails on it, so
   ``make signoff REVISION=final`` ends with a failed step. The partition
-  routes and signs off at 58.6% after route.
-* No single uninterrupted ``make signoff REVISION=final`` from a clean
-  checkout of the released commit has been run; the release rests on
-  ms-4f and its resumption ms-5f, as stated in section 2.2.
+  routes and signs off at 58.6% after route. Of the three forms of
+  inline correction built in this outline, only the decode-first form
+  meets the target (53.1%), and its stage path misses 1.0 GHz by
+  49.2 ps. The miss stands in ``signoff/pending``, so the final revision
+  is not signed off in the sense of the statement of work.
 * The final top's hold margin at FF is +1.8 ps.
 * The final revision's bench takes 77 s on a loaded machine, against the
   bench guideline of 40 s.

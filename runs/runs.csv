@@ -47,3 +47,5 @@ ms-4,flow_classifier,4f26538,signoff,0.022,0.000,0.004,0,0,1972,"make signoff fr
 ms-4f,flow_classifier,4f26538,eco,,,,,,,"make signoff REVISION=final from a clean checkout beside ms-4: final partition SIGNOFF PASS (28 items, setup +37.6 ps, hold +4.8 ps, first record rows); its targets fail on the listed 57.1% start utilization; final top to GDS, its ECO stopped with DRT-1231 on an untouched scan pin; not signed off"
 ms-5,flow_classifier,d89f236,signoff,0.022,0.000,0.004,0,0,1972,"make signoff resumed in ms-4's checkout at d89f236, stages to GDS reused: the ECO route with the clock tree's non-default rule taken off (markers 2,895; 63; 13; 0); SIGNOFF PASS tree_engine (27 items, unchanged) and flow_classifier (28 items, setup +22.3 ps, hold +4.4 ps), own checks and flat timing pass"
 ms-5f,flow_classifier,d89f236,signoff,0.029,0.000,0.002,0,0,1980,"make signoff REVISION=final resumed in ms-4f's checkout at d89f236: final top ECO with no DRT-1231 (markers 2,596; 26; 14; 0); SIGNOFF PASS tree_engine_final (28 items, unchanged) and flow_classifier_final (29 items, setup +28.8 ps, hold +1.8 ps, frozen); scan shift, clocks, top targets and flat timing pass; partition targets fail on the listed 57.1% start utilization; releases 1.0"
+ms-7,flow_classifier,ad2c4f3,signoff,0.022,0.000,0.004,0,0,1972,"make signoff from a clean checkout of tag 1.0, uninterrupted, 6 threads, 4 h 21 min: SIGNOFF PASS tree_engine (27 items) and flow_classifier (28 items, setup +22.3 ps, hold +4.4 ps); own checks and flat timing pass; exit 0; figures, netlists and SPEF equal to ms-4 and ms-5"
+ms-7f,flow_classifier,ad2c4f3,signoff,0.029,0.000,0.002,0,0,1980,"make signoff REVISION=final from a clean checkout of tag 1.0, uninterrupted, 6 threads, 4 h 39 min: SIGNOFF PASS tree_engine_final (28 items) and flow_classifier_final (29 items, setup +28.8 ps, hold +1.8 ps, frozen pass); scan shift, clocks, four-state, top targets and flat timing pass; only the partition's targets check fails (start utilization 57.1%); figures equal to ms-4f and ms-5f"

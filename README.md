@@ -54,21 +54,21 @@ same run. The base has one known functional miss, listed under Open: a
 ring reset of exactly one `ring_clk` period.
 
 The final revision is released as `1.0` (`doc/release.rst` section 2).
-Its partition gave SIGNOFF PASS in run ms-4f, beside ms-4 from a clean
-checkout of the same commit, with 28 items (setup +37.6 ps at SS, hold
-+4.8 ps at FF). Its top reached GDS in ms-4f, and its ECO and sign-off
-ran in run ms-5f, which resumed `make signoff REVISION=final` in the same
-checkout at commit d89f236 (`runs/ms-5.rst`): SIGNOFF PASS with 29 items
-(setup +28.8 ps at SS, hold +1.8 ps at FF), with the base's ports, pins,
-pin order and outline unchanged. Scan shift, the clock reports, the top's
-targets and flat timing passed. The partition's targets check fails on
-the final revision's start utilization (57.1% against 54% +- 1.5), a
-listed miss. The ECO route's change of d89f236 was also run on the base
-(run ms-5): the base's top gave SIGNOFF PASS again with setup +22.3 ps and
-hold +4.4 ps. Neither run of d89f236 was one `make signoff` from a clean
-checkout of that commit: both reused the levels to GDS that ms-4 and ms-4f
-built from 4f26538, whose flow inputs for those stages are the same.
-Every open item stands in `signoff/pending` or below.
+One uninterrupted `make signoff REVISION=final NUM_CORES=6` from a clean
+checkout of the tag (run ms-7f, `runs/ms-7.rst`, 4 h 39 min on 6
+threads) gave SIGNOFF PASS at both levels: the partition with 28 items
+(setup +37.6 ps at SS, hold +4.8 ps at FF) and the top with 29 (setup
++28.8 ps at SS, hold +1.8 ps at FF), with the base's ports, pins, pin
+order and outline unchanged at both. Scan shift, the clock reports, the
+four-state run, the top's targets and flat timing passed in the same run.
+The partition's targets check failed on the final revision's start
+utilization (57.1% against 54% +- 1.5), which stands in `signoff/pending`,
+so the final revision is not signed off in the sense of the statement of
+work. Beside it, run ms-7 repeated `make signoff` of the base from the
+same tag (4 h 21 min): SIGNOFF PASS at both levels with every own check
+passing and exit status 0. Both runs repeated the figures of the earlier
+resumed runs ms-4f, ms-5f and ms-5 exactly. Every open item stands in
+`signoff/pending` or below.
 
 Closed:
 - specification, interface, integration notes, review tables of both
@@ -151,8 +151,6 @@ Open:
   levels give SIGNOFF PASS, and it is released with this miss
 - the final top's hold margin at FF is +1.8 ps after its ECO (ms-5f), the
   smallest of any level; it passes, with no margin left for a change
-- release 1.0 was judged by a resumed `make signoff` (ms-4f, then ms-5f),
-  not by one uninterrupted run from a clean checkout of its commit
 - the final revision's bench simulates 1,100 us in twelve runs (77 s on a
   loaded machine in ms-4f, 57 to 66 s in three later runs beside two
   sign-off runs), over the bench guideline of 40 s. Ring frames set the
@@ -180,7 +178,10 @@ fc-eco3 the top of ms-3 with the ECO stage of 7f0baec, te-f3 the final
 revision's RTL of 0d44661, te-f5 its syndrome-select RTL with the
 flow of 06775eb, ms-4 and ms-4f both revisions from clean checkouts
 of 4f26538, and ms-5 and ms-5f the tops' ECO, sign-off and own checks of
-both revisions at d89f236 on the builds of ms-4 and ms-4f. Sign-off
+both revisions at d89f236 on the builds of ms-4 and ms-4f. Runs ms-7 and
+ms-7f, whole `make signoff` runs of both revisions from clean checkouts of
+tag `1.0`, repeated every sign-off and own-check figure of ms-4, ms-5,
+ms-4f and ms-5f below exactly (`runs/ms-7.rst`). Sign-off
 figures are extracted and judged by `signoff`; figures at placement or
 after the tree use estimated parasitics.
 
@@ -236,7 +237,7 @@ REVISION=final` runs the final revision's sign-off.
 | Release | Revision | Commit | Judged by | Verdicts | Open |
 |---|---|---|---|---|---|
 | `base-1.0` | base (parity node words) | tag `base-1.0`, flow inputs of 4f26538 | `make signoff` from a clean checkout of 4f26538 (run ms-4); the top's ECO again at d89f236 (run ms-5) | SIGNOFF PASS `tree_engine` (27 items) and `flow_classifier` (28 items) in both; scan shift, clock reports, targets, four-state and flat timing pass | one-period ring reset (integration notes section 5) |
-| `1.0` | final (SEC-DED node words) and base | tag `1.0` | `make signoff REVISION=final` from a clean checkout of 4f26538 (run ms-4f), resumed at d89f236 for the top's ECO and sign-off (run ms-5f) | SIGNOFF PASS `tree_engine_final` (28 items) and `flow_classifier_final` (29 items); scan shift, clock reports, the top's targets, four-state and flat timing pass | partition start utilization 57.1% against 54% +- 1.5 (targets check fails); final bench 77 s against 40 s |
+| `1.0` | final (SEC-DED node words) and base | tag `1.0` | `make signoff REVISION=final` and `make signoff`, each uninterrupted from a clean checkout of the tag (runs ms-7f and ms-7); earlier ms-4f resumed as ms-5f | SIGNOFF PASS `tree_engine_final` (28 items) and `flow_classifier_final` (29 items); scan shift, clock reports, the top's targets, four-state and flat timing pass; the base passes every step | partition start utilization 57.1% against 54% +- 1.5 (targets check fails, in `signoff/pending`), so the final revision is not signed off in the statement of work's sense; final bench 77 s against 40 s |
 
 The release record is `doc/release.rst`. To build a release, check out
 its tag and run `make signoff NUM_CORES=6`, then `make handoff` for its
@@ -252,10 +253,10 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
 floorplan and scan check, and the final revision's bench and its
-saturation run. It took about 20 minutes from a clean clone with an
-empty HOME (commit 8c1c05f, 1,011 s, beside the end of two 6-thread
-sign-off runs; the commits after it change documents, run records and
-pictures only).
+saturation run. It took about 24 minutes from a clean clone with an
+empty HOME, held to four cores beside two 6-thread sign-off runs (commit
+99f5472, 1,455 s; the commits after it change documents and run records
+only).
 Other targets:
 
 | Target | Result |
