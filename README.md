@@ -253,10 +253,9 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at the top and `--only lock,design` at the partition, `signoff run --early`
 at both levels, and the partition's flow through placement with its
 floorplan and scan check, and the final revision's bench and its
-saturation run. It took about 24 minutes from a clean clone with an
-empty HOME, held to four cores beside two 6-thread sign-off runs (commit
-99f5472, 1,455 s; the commits after it change documents and run records
-only).
+saturation run. It took about 17 minutes from a clean clone with an
+empty HOME on an otherwise idle machine (commit e4f6a0e, 1,026 s; the
+commit after it changes this line only).
 Other targets:
 
 | Target | Result |
