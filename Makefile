@@ -513,22 +513,55 @@ TIMES = $(SIGNOFF_OUT)/times$(SIGNOFF_SUFFIX).txt
 TIMED = start=$$(date +%s); $(1); status=$$?; \
         echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(TIMES)
 
+# The final revision's [frozen] checks read the base's routed partition and
+# top. Its sign-off builds them beside its own levels (BASE_LEVELS=build),
+# or waits for the base's sign-off to write them (BASE_LEVELS=wait, as in
+# make release). Either way the base's ECO leaves its status in
+# BASE_STATUS, and the final revision's sign-off of each level starts only
+# on "exit 0" there, or fails after ten hours without it.
+BASE_STATUS  = $(CURDIR)/build/flow/levels.status
+BASE_LEVELS ?= build
+BASE_BUILD   = $(if $(filter final,$(REVISION)),$(if $(filter build,$(BASE_LEVELS)), \
+               mkdir -p $(dir $(BASE_STATUS)) && rm -f $(BASE_STATUS) && \
+               { $(MAKE) REVISION=base flow_classifier-eco > $(SIGNOFF_OUT)/base_levels.log 2>&1; \
+                 echo "exit $$?" > $(BASE_STATUS); } &))
+BASE_WAIT    = $(if $(filter final,$(REVISION)),waited=0; \
+               while [ ! -f $(BASE_STATUS) ] && [ $$waited -lt 36000 ]; do sleep 60; waited=$$((waited + 60)); done; \
+               grep -qx "exit 0" $(BASE_STATUS) &&)
+BASE_DONE    = $(if $(filter base,$(REVISION)),mkdir -p $(dir $(BASE_STATUS)); echo "exit $$status" > $(BASE_STATUS);)
+
 .PHONY: signoff
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(TIMES)
+	@$(BASE_BUILD) true
 	@$(call TIMED,$(MAKE) tree_engine-final,tree_engine to GDS)
 	@$(call TIMED,$(MAKE) tree_engine-views,tree_engine views)
-	@{ $(call TIMED,signoff run signoff/tree_engine$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX),signoff tree_engine); \
+	@{ $(call TIMED,$(BASE_WAIT) signoff run signoff/tree_engine$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX),signoff tree_engine); \
 	   $(call TIMED,$(MAKE) -k tree_engine-clocks tree_engine-targets tree_engine-scan four-state,tree_engine own checks); } \
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
-	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
+	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); $(BASE_DONE) \
 	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); } \
 	   > $(SIGNOFF_OUT)/flow_classifier_checks$(SIGNOFF_SUFFIX).log 2>&1 & \
-	 $(call TIMED,signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
+	 $(call TIMED,$(BASE_WAIT) signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 wait
 	! grep -q "exit [1-9]" $(TIMES)
+
+# Both revisions from a clean checkout, side by side, with the final
+# revision's sign-off waiting for the base's routed levels. Each revision
+# runs on NUM_CORES threads.
+.PHONY: release
+release:
+	mkdir -p $(SIGNOFF_OUT) $(dir $(BASE_STATUS))
+	rm -f $(BASE_STATUS)
+	@start=$$(date +%s); \
+	 $(MAKE) REVISION=base signoff > $(SIGNOFF_OUT)/release_base.log 2>&1 & base=$$!; \
+	 $(MAKE) REVISION=final BASE_LEVELS=wait signoff > $(SIGNOFF_OUT)/release_final.log 2>&1; final=$$?; \
+	 wait $$base; base=$$?; \
+	 cat $(SIGNOFF_OUT)/times.txt $(SIGNOFF_OUT)/times_final.txt; \
+	 echo "release: base exit $$base, final exit $$final, $$(( $$(date +%s) - start )) s"; \
+	 test $$base -eq 0 && test $$final -eq 0
 
 # ----------------------------------------------------------------------
 # Continuous integration

@@ -28,7 +28,7 @@ import odb
 # Groups, in the order of the table
 GROUPS = [
     "raw compares",
-    "index and threshold branches, pick",
+    "branches and pick",
     "syndrome and correction",
     "stage walk state and address",
     "encoder and loader",
@@ -44,14 +44,14 @@ GROUPS = [
 
 # Name rules for named nets and cells, first match wins
 RULES = [
-    (r"\.g_compare\[\d+\]\.u_compare\.", "raw compares"),
+    (r"\.g_compare\[\d+\]\.u_compare\.|u_stage\.raw_threshold_n", "raw compares"),
     (r"u_stage\.(u_decode\.|syndrome|fields|node_corrected|node_uncorrectable)",
      "syndrome and correction"),
     (r"u_stage\.(index_select|pair_branch|index_branch|pair_feature|selected_feature"
      r"|bit_equal|bit_greater|bit_greater_inverted|nibble_greater|nibble_equal"
      r"|inverted_greater|inverted_equal|above_greater|above_equal|below_at_least"
      r"|threshold_branch|pick|pick_raw|candidate|candidate_group|compare|branch"
-     r"|feature_index|threshold)\b", "index and threshold branches, pick"),
+     r"|feature_index|threshold)\b", "branches and pick"),
     (r"u_stage\.(out_|in_|walk_|ram_|u_node_ram\.|u_copy_gate\.|node_read|node_leaf|node\b|features|tag|copy_clk|write_)",
      "stage walk state and address"),
     (r"u_(node_loader|encode|node_encode)\b", "encoder and loader"),
@@ -183,7 +183,11 @@ def breakdown(path):
             areas[share] += area / len(set(shares))
             counts[share] += 1
     total = sum(areas.values())
-    return areas, counts, total
+    core = block.getCoreArea()
+    macros = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / float(dbu * dbu)
+                 for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK")
+    start = 100.0 * (total + macros) / (core.dx() * core.dy() / float(dbu * dbu))
+    return areas, counts, total, start
 
 
 def main():
@@ -198,11 +202,13 @@ def main():
         for group in GROUPS:
             writer.writerow([group] + [f"{r[0][group]:.1f}" for r in results] + [r[1][group] for r in results])
         writer.writerow(["total"] + [f"{r[2]:.1f}" for r in results] + [sum(r[1].values()) for r in results])
-    for path, (areas, counts, total) in zip(paths, results):
+        writer.writerow(["start utilization %"] + [f"{r[3]:.1f}" for r in results] + ["" for r in results])
+    for path, (areas, counts, total, start) in zip(paths, results):
         print(f"area_breakdown: {path}")
         for group in GROUPS:
             print(f"  {group:40s} {areas[group]:9.1f} um2 {counts[group]:7d}")
         print(f"  {'total':40s} {total:9.1f} um2")
+        print(f"  {'start utilization':40s} {start:9.1f} %")
 
 
 main()
