@@ -15,8 +15,8 @@ have in the base, and bits 33:27, which held the base's parity bit and six
 spare bits, hold six check bits and an overall parity bit. Each stage
 decodes the word read from its SRAM in the same cycle, and the next
 level's address is formed exactly as the corrected fields direct. The
-compares work on the raw word beside the decoder, and the syndrome picks
-the result that the corrected word gives (section 3.3). The stage is still
+compares and the select work on the corrected word, and SLVT cells on
+that path let it meet 1.0 GHz (section 3.3). The stage is still
 the one memory per tree level, with the logic that prepares the next
 level's address, of section 4.3 of the thesis "Makine Öğrenmesi Yöntemleri
 Kullanılarak FPGA Tabanlı Gerçek Zamanlı Yeni Bir Trafik Sınıflandırma
@@ -225,32 +225,30 @@ therefore stays at 17 + D cycles within the bound of 18 + D, and the rate
 stays at 500 verdicts per 1,000 cycles. ``vector_ready`` and the node
 write slots are formed as in the base.
 
-The stage is built in the syndrome-select form. The eight compares work
-on the raw threshold, and beside them the branch of every single
-inversion of a threshold or feature-index bit is formed from the raw
-word. For an index bit it is the 8:1 select of the raw compares with that
-index bit inverted. For a threshold bit it is the compare of the raw
-index's feature with that bit inverted, in which only the nibble that
-holds the bit is formed again and the nibbles above and below keep their
-raw flags. The syndrome then picks one of these 20 branches, or the raw
-one when it names no threshold or index bit. Because the syndrome names
-at most one field bit (section 3.1), the pick equals the compare of the
-corrected threshold with the feature of the corrected index for every
-word, double errors included. The pointer and the leaf bit are corrected
-as in section 3.1, and the walk state of section 3.2 is unchanged. The
-syndrome thus settles in parallel with the compares, and only its decode
-and the pick follow it on the stage path, which must meet 1.0 GHz at SS
-(section 3.5). Error injection acts on the loader's side of the SRAM
-(section 5.1), and nothing else stands between the SRAM's data pins and
-the stage logic.
+The stage is built in the decode-first form. The decoder of section 3.1
+forms the syndrome and inverts the field bit that it names, and the eight
+compares, the 8:1 select by the feature index and the next address then
+work on the corrected fields. The pointer and the leaf bit are corrected
+in the same way, and the walk state of section 3.2 is unchanged. Error
+injection acts on the loader's side of the SRAM (section 5.1), and nothing
+else stands between the SRAM's data pins and the decoder.
 
-The syndrome-select form replaces the decode-first form, in which the
-syndrome and the correction came first and the compares and the select
-worked on the corrected word. That form missed the stage path by 49.2 ps
-at SS after route (run te-f3). Mapping its decoder for delay in a pass of
-its own gained only 2.5 ps for about 790 um2 (run te-e3), because the
-syndrome and the flip decode still stood about 294 ps ahead of the
-compare. The decode-first stage is kept in ``tb/final/unit/`` as the
+The partition's cells are drawn from the SLVT, LVT and RVT libraries,
+with LVT for the flops and the clock tree, so that synthesis and the
+setup repair can place the fastest cells on the stage path. The SLVT
+cells stay within the 35% of specification section 9.4. Their leakage is
+accepted for the area that the form saves (section 7.3).
+
+Two other forms were built before it. The syndrome-select form formed
+the branch of every single inversion of a threshold or feature-index bit
+from the raw word, beside the syndrome, and let the syndrome pick one of
+the 20 branches last. It met the stage path at 1.0 GHz with LVT and RVT
+cells (run ms-4f) but started at 57.1% utilization, 3.1 points above the
+54% for which the outline was sized, because the branches and their pick
+added 657 um2 of cells. The decode-first form with LVT and RVT cells
+alone missed the stage path by 49.2 ps at SS after route (run te-f3),
+because the syndrome and the flip decode stand about 294 ps ahead of the
+compare. The syndrome-select stage is kept in ``tb/final/unit/`` as the
 reference of a formal equivalence proof (``stage_equivalence.sh``), which
 shows that both forms give the same next address, read, done, weights,
 flags and register inputs for every stored word, feature vector and walk
@@ -268,42 +266,32 @@ corrected flag leaves the verdict as the clean words give it.
 3.5 Stage budget
 ----------------
 
-The stage path runs from one node SRAM's clock through the decode of the
-raw index, the select of its feature, the compare with one threshold bit
-inverted and the pick by the syndrome, to the next SRAM's address pins.
-The syndrome and the raw compares run beside it and join it at the pick.
-The worst stage path of the built RTL at placement (run te-e4, SS, ideal
-clocks, estimated parasitics) is listed below in the items of
-specification section 9.1.
+The stage path runs from one node SRAM's clock through the syndrome, the
+decode of the flip of each field bit and the correction of the threshold,
+through the compare, and through the 8:1 select by the corrected feature
+index, to the next SRAM's address pins. The worst stage path at global
+route (run ar-3, SS, propagated clocks, global-route parasitics) is
+listed below in the items of specification section 9.1.
 
 =====================================================  ==========
-Item                                                   te-e4, ps
+Item                                                   ar-3, ps
 =====================================================  ==========
+clock insertion at the launching SRAM                  170.5
 SRAM clock to data, 218 ps derated                     239.8
-decode of the raw index, select of its feature and     288.5
-the flags of each feature bit
-flags of the nibbles and of the bits above             170.3
-compare with the threshold bit inverted                32.7
-pick by the syndrome                                   130.4
-address select and wire to the next SRAM               43.1
-setup of the next SRAM, 50 ps derated                  55.0
-uncertainty                                            30.0
-total, against 1,000                                   989.8
+syndrome, four XOR levels and wire                     205.4
+decode of the flip of the threshold bit                80.9
+correction of the threshold bit                        53.6
+compare                                                137.1
+8:1 select by the corrected index                      152.0
+wire to the next SRAM's address pin                    5.2
+arrival                                                1,041.4
 =====================================================  ==========
 
-The path meets with 10.2 ps. Its index decode drives the feature select
-of all 16 bits with a fanout of 20 and takes 91.6 ps at a slew of 157 ps.
-The syndrome reaches the pick about 320 ps after the SRAM's data, and the
-worst path through it meets with 44.3 ps. The worst path through the raw
-compares meets with 75.6 ps. The decode-first form, placed in the same
-way from the same flow, missed its stage path by 160.8 ps, and run te-f3
-ended it at -49.2 ps after route, so the placed figure does not fix the
-routed one for either form. The syndrome-select trial of run te-e3 met
-with 11.1 ps after the clock tree. The base lost 42 ps between placement
-and global route (te-g1), and a loss of that size would take the whole
-margin, so the margin after route remains to be measured. The SRAM items
-rest on the typical-only model, and the revision is not signed off until
-the path meets at SS after route.
+Against the capture SRAM's clock, its 50 ps setup derated to 55.0 ps and
+the 30 ps uncertainty, the path meets with 37.8 ps. Of its 22 cells, 14
+are SLVT. The same form with LVT and RVT cells alone missed by 160.8 ps
+at placement and by 49.2 ps after route (runs te-e4, te-f3). The SRAM
+items rest on the typical-only model.
 
 4. Counters and registers
 =========================
@@ -601,23 +589,28 @@ outline was sized. The decoder area is the difference of two placed
 netlists in te-e2, which counted the base at 2,343 um2 with its tap
 cells, and the count was estimated and not built.
 
-The start utilization of both stage forms, measured on the floorplan
-database after scan replacement in run te-e4, is listed below.
+The start utilization of the stage forms, measured on the floorplan
+database after scan replacement, and their design area after global
+route are listed below (runs te-e4, ms-7f and ar-3).
 
-==================================================  ============  ============
-Item                                                Decode first  Syndrome
-                                                                  select
-==================================================  ============  ============
-cells after scan replacement, um2                   2,733         3,390
-cells and SRAMs, um2                                8,734         9,391
-start utilization in the core                       53.1%         57.1%
-==================================================  ============  ============
+==================================================  ============  ============  ============
+Item                                                Decode first  Syndrome      Decode first
+                                                    LVT, RVT      select        with SLVT
+==================================================  ============  ============  ============
+cells after scan replacement, um2                   2,733         3,390         2,739
+cells and SRAMs, um2                                8,734         9,391         8,740
+start utilization in the core                       53.1%         57.1%         53.1%
+design area after global route, um2                 not reached   9,644         9,229
+stage path at global route, SS                      not reached   +30.6 ps      +37.8 ps
+==================================================  ============  ============  ============
 
-The decode-first form started where the estimate put it. The
-syndrome-select form adds 657 um2 of cells, about 41 um2 in each stage,
-for the branches of the single inversions and their pick. It therefore
-starts 3.1 points above the 54% of the statement of work in the same
-outline, and 7.1 points above the base.
+The syndrome-select form added 657 um2 of cells, about 41 um2 in each
+stage, for the branches of the single inversions and their pick, and
+started 3.1 points above the 54% of the statement of work. The partition
+is built in the decode-first form with SLVT cells (section 3.3), which
+starts at 53.1%, 0.9 points below the 54%, and ends global route with
+415 um2 less than the syndrome-select form. The cell area of both
+earlier forms is broken down by function in run ar-0.
 
 7.4 Pins
 --------
