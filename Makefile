@@ -35,11 +35,17 @@ REVISION_ORFS   = VERILOG_FILES='$(abspath $(filter %/clingfish_pkg.sv,$(RTL)) \
 # the tree (te-f3) leaves standing. The setting joins the stamps.
 # Its scan stitch also buffers each chain input, which the base's stitch
 # leaves bare (sign-off of te-f5 found scan_in[1] with no buffer).
+# The decode-first stage meets 1.0 GHz only with SLVT cells on its path
+# (run ar-3), so the partition draws on all three libraries. LVT stays
+# first, for the flops and the clock tree.
 PARTITION_PLACE = flow/scripts/scan_inputs.tcl
-FINAL_PARTITION = SETUP_SLACK_MARGIN=40 POST_DETAIL_PLACE_TCL=$(CURDIR)/$(PARTITION_PLACE)
-REVISION_STAMP  = $(subst $(CURDIR)/,,$(FINAL_PARTITION))
+FINAL_PARTITION = SETUP_SLACK_MARGIN=40 POST_DETAIL_PLACE_TCL=$(CURDIR)/$(PARTITION_PLACE) \
+                  ASAP7_USE_VT='LVT RVT SLVT'
+# The top's ECO repairs hold with 14 ps in hand, against 8 ps in the base
+ECO_TOP         = ECO_HOLD_MARGIN=14
+REVISION_STAMP  = $(subst $(CURDIR)/,,$(FINAL_PARTITION) $(ECO_TOP))
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
-                  SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt
+                  SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt $(ECO_TOP)
 else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
@@ -348,6 +354,10 @@ ORFS_LIBS = $(filter-out %/tree_engine_$(2).lib,$(shell $(MAKE) --no-print-direc
             -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/flow_classifier/config.mk \
             WORK_HOME=$(BUILD)/flow_classifier ENGINE_VIEWS=$(ENGINE_VIEWS) \
             print-$(1) | sed -n 's/^$(1): //p'))
+# and the partition's own, which in the final revision hold SLVT as well
+PARTITION_LIBS = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(CURDIR)/flow/tree_engine/config.mk WORK_HOME=$(BUILD)/tree_engine \
+                 $(call REVISION_ORFS,tree_engine) print-$(1) | sed -n 's/^$(1): //p')
 FLAT = $(BUILD)/flat
 
 # Both levels' final netlists and parasitics against the top alone with
@@ -359,7 +369,8 @@ flat-timing: $(BUILD)/flow_classifier/stamp/final.done
 	  FLAT_CORNER=$(corner) FLAT_VIEW=$(view) FLAT_TOP_DIR=$(BUILD)/flow_classifier \
 	  FLAT_REFERENCE=$(FLAT)/reference_$(corner).tcl \
 	  FLAT_ENGINE_DIR=$(ENGINE_VIEWS) FLAT_SDC=$(CURDIR)/flow/constraints/flow_classifier_func.sdc \
-	  FLAT_LIBS="$(call ORFS_LIBS,$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES,$(corner))" \
+	  FLAT_LIBS="$(sort $(call ORFS_LIBS,$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES,$(corner)) \
+	    $(call PARTITION_LIBS,$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES))" \
 	  sta -no_init -exit flow/scripts/flat_timing.tcl > $(FLAT)/$(view)_$(corner).log 2>&1 &&)) true
 	python3 flow/scripts/flat_summary.py $(FLAT)/flat_slow.log $(FLAT)/views_slow.log \
 	  $(FLAT)/flat_fast.log $(FLAT)/views_fast.log > $(FLAT)/summary.txt; \

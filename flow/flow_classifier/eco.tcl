@@ -82,7 +82,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # only endpoint of the 6,158 under 60 ps at SS, so a margin of 50 ps
 # reaches it alone and covers an error of that size.
 repair_timing -setup -setup_margin 50 -verbose
-repair_timing -hold -hold_margin 8 -verbose
+# The final revision's top ended at +1.8 ps of hold at FF in sign-off
+# with 8 ps asked here (run ms-5f), and takes a margin of its own.
+set hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8 }]
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_slack "after repair"
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end

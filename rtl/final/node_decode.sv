@@ -6,9 +6,10 @@
 // no term of the overall parity, so that the 34-input parity stays off the
 // path into the next SRAM. The parity sets only the two flags.
 //
-// The syndrome is kept as a net of its own, so that the area mapping of
-// synthesis leaves one XOR tree per check bit, which the stage's branch
-// select reads beside the flips.
+// The syndrome and the flips are kept as nets of their own, so that the
+// area mapping of synthesis leaves one XOR tree per check bit and one
+// decode per field bit, in parallel, rather than sharing them into chains.
+// The syndrome is also an output, read only by the decoder's unit test.
 module node_decode
   import clingfish_pkg::*;
 (
@@ -19,9 +20,9 @@ module node_decode
   output logic        uncorrectable
 );
 
-  (* keep *) logic [5:0] syndrome_net;
-  logic [26:0]           flip;
-  logic                  parity;
+  (* keep *) logic [5:0]  syndrome_net;
+  (* keep *) logic [26:0] flip;
+  logic                   parity;
 
   // Syndrome
   for (genvar j = 0; j < NODE_CHECK_BITS; j++) begin : g_syndrome

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# stage_equivalence.sh    Syndrome-select stage against the decode-first form
+# stage_equivalence.sh    Decode-first stage against the syndrome-select form
 # ----------------------------------------------------------------------
 set -euo pipefail
 
@@ -41,8 +41,8 @@ for last in 0 1; do
   log="$out/last_level_$last.log"
   script="$out/last_level_$last.ys"
   {
-    prepare decode_first_stage reference "$last" \
-      "$unit/decode_first_decode.sv" "$unit/decode_first_stage.sv"
+    prepare syndrome_select_stage reference "$last" \
+      "$unit/syndrome_select_decode.sv" "$unit/syndrome_select_stage.sv"
     echo "design -stash reference"
     prepare tree_stage candidate "$last" "$decode" "$stage"
     echo "design -copy-from reference -as reference reference"
