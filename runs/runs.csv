@@ -49,3 +49,7 @@ ms-5,flow_classifier,d89f236,signoff,0.022,0.000,0.004,0,0,1972,"make signoff re
 ms-5f,flow_classifier,d89f236,signoff,0.029,0.000,0.002,0,0,1980,"make signoff REVISION=final resumed in ms-4f's checkout at d89f236: final top ECO with no DRT-1231 (markers 2,596; 26; 14; 0); SIGNOFF PASS tree_engine_final (28 items, unchanged) and flow_classifier_final (29 items, setup +28.8 ps, hold +1.8 ps, frozen); scan shift, clocks, top targets and flat timing pass; partition targets fail on the listed 57.1% start utilization; releases 1.0"
 ms-7,flow_classifier,ad2c4f3,signoff,0.022,0.000,0.004,0,0,1972,"make signoff from a clean checkout of tag 1.0, uninterrupted, 6 threads, 4 h 21 min: SIGNOFF PASS tree_engine (27 items) and flow_classifier (28 items, setup +22.3 ps, hold +4.4 ps); own checks and flat timing pass; exit 0; figures, netlists and SPEF equal to ms-4 and ms-5"
 ms-7f,flow_classifier,ad2c4f3,signoff,0.029,0.000,0.002,0,0,1980,"make signoff REVISION=final from a clean checkout of tag 1.0, uninterrupted, 6 threads, 4 h 39 min: SIGNOFF PASS tree_engine_final (28 items) and flow_classifier_final (29 items, setup +28.8 ps, hold +1.8 ps, frozen pass); scan shift, clocks, four-state, top targets and flat timing pass; only the partition's targets check fails (start utilization 57.1%); figures equal to ms-4f and ms-5f"
+ar-0,tree_engine,5ab450d,floorplan,,,,,,,"cell area of the released partitions by function (area_breakdown.py on ms-7 and ms-7f floorplans): base 2,433 um2 (51.2%), final 3,390 um2 (57.1%); branches and pick 593, syndrome and correction 149, buffers +147"
+ar-1,tree_engine,4e6b60f,place,-0.014,,,,,9482,"attempt 1, not kept: decoder check bits from shared block parities and one threshold complement for the eight compares; compares grew by 109 um2, start 57.5%, stage path -14.2 ps at placement"
+ar-2,tree_engine,398e3ba,place,-0.035,,,,,9346,"attempt 2, not kept: partition mapped for area (start 55.7%, stage path -34.6 ps) and the delay mapping without its buffer pass (start 56.0%, +26.5 ps, placed area 9,393 against 9,395, the buffers return at placement); logic off the stage path holds about 28 um2 of area mapping"
+ar-3,tree_engine,398e3ba,global route,0.038,,0.006,0,,9229,"attempt 3, taken: decode-first stage with SLVT, LVT and RVT cells; start 53.1%; stage path +40.1 ps after setup repair at placement, +37.8 ps at global route; 415 um2 below the syndrome-select form at global route; SLVT 25.0% at placement"
