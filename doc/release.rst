@@ -197,3 +197,162 @@ revision's pictures in ``make images``. None of them is a flow input.
   every figure that rests on SRAM timing or power is an estimate.
 * The locked limits' cell counts are twice the statement of work's
   estimates; nothing fails on them.
+
+5. Judging a release
+====================
+
+A release is judged from a clean checkout of its commit, with ``build/``
+on an empty folder, by one command::
+
+   make release NUM_CORES=6
+
+It runs ``make signoff`` of the base and ``make signoff REVISION=final``
+side by side, each on ``NUM_CORES`` threads, so it keeps 12 cores busy
+at 6. The final revision's sign-off reads the base's routed partition
+and top in its ``[frozen]`` check, so each of its two ``signoff run``
+steps waits until the base's ECO has written ``build/flow/levels.status``
+with exit status 0, and fails if that status is an error or has not
+come after ten hours. Its own levels are built meanwhile. ``make release``
+ends with exit status 0 only if both revisions do, and prints each
+step's wall time and exit status from ``build/signoff/times.txt`` and
+``times_final.txt``. The views of each revision are then built with
+``make handoff`` and ``make handoff REVISION=final``.
+
+``make signoff REVISION=final`` run alone in a clean checkout builds the
+base's routed levels itself, beside its own, before its sign-off steps.
+``make signoff`` of the base needs nothing of the final revision.
+
+6. Checks that sign-off does not apply
+======================================
+
+``signoff run`` reports some checks as not applicable, and the verdict
+SIGNOFF PASS counts them neither as passed nor as failed. They are
+listed below with the command's reason, as it gave them in runs ms-7 and
+ms-7f, so that they are not read as passes.
+
+===========  ======================  ===============================================
+Check        Levels                  Reason given by the command
+===========  ======================  ===============================================
+antenna      all four                the kit has no antenna rules
+rebuilt      all four                no ``[[rebuilt]]`` view is listed
+faults       all four                no ``[[fault]]`` is listed for the run
+levels       both partitions         no macro is a hardened block with a GDS and no
+                                     netlist (the partition holds only SRAMs)
+frozen       both base levels        the configuration freezes nothing (only the
+                                     final revision holds pins and outline to the
+                                     base)
+lock         all four, in a clone    no lock folder stands beside a clone outside
+             outside the working     the working checkout, so nothing was compared;
+             checkout                the lock is compared in CI and in the working
+                                     checkout
+record       all four, with          the figures were written to
+             ``--record``            ``runs/signoff.csv`` and not compared; a run
+                                     without ``--record`` compares them and counts
+                                     one more passed item at each level
+===========  ======================  ===============================================
+
+The four levels are ``tree_engine`` and ``flow_classifier`` of the base
+and ``tree_engine_final`` and ``flow_classifier_final`` of the final
+revision.
+
+7. Build history
+================
+
+7.1 Closed items
+----------------
+
+The items below were closed on the way to release 1.0, each with the run
+that closed it. Release 1.1 changed the final partition's stage form
+(section 4).
+
+* specification, interface, integration notes, review tables of both
+  reviews (``doc/``), and the test plan (``tb/test_plan.rst``)
+* reference model, generated cases, self-checking bench with twelve runs
+  (27.9 s of simulation, against 42.5 s before)
+* RTL of both levels, frozen; scan ports, clock gates, synchronizers and
+  the reset handshake of the ring crossing
+* constraints for ``func`` and ``shift`` at both levels
+* the partition from RTL to GDS with SIGNOFF PASS (te-f2): a clock trunk
+  with a tap at each SRAM pair (``flow/tree_engine/clock_tree.tcl``), the
+  threshold compares mapped for delay in a synthesis pass of their own
+  (stage path +165.0 ps at SS after route), 741 hold cells against 1,490,
+  IR drop 0.37% and 0.40%, and the project's checks (scan shift of all
+  three chains, clock reports at SS, TT and FF, floorplan and Vt targets,
+  four-state run)
+* the top's clock distribution (``flow/flow_classifier/clock_tree.tcl``):
+  trunks to a hub beside the partitions, a branch of its own to each
+  partition's clock pin, leaf nets balanced against the partition's
+  insertion; hold repair on every path in both modes
+* the top's grid: M7 straps over the partitions, M8 and M9 every 10 um,
+  bumps on two M9 straps; IR drop 1.56% and 1.50% at sign-off, DRC clean
+  (ms-1)
+* the top's scan chains: each engine's chain first, then the top's
+  segment, so the partitions' scan inputs match the RTL
+* a gap of 1.34 um between the stacked record SRAMs; the top routes with
+  no violation (fc-f2, ms-1, ms-2)
+* the kit's 320 ps slew limit on the whole top, binding at the partition
+  pins: the scan link into engine 3 reaches its pin at 116 ps against
+  584 ps (fc-f3)
+* the top's ECO stage (``make flow_classifier-eco``, part of ``make
+  signoff``): repair on sign-off's own extraction, routed again with the
+  nets beside every changed cell, with no violation and no DRT-1231
+  (ms-2)
+* the partition's timing views: arcs measured with the partition's
+  derates in the session that writes each view, setup and hold as tables
+  over the input transition, delay tables for the late arrival at SS and
+  TT and the early one at FF (``flow/scripts/view_arcs.py``, vw-1)
+* flat timing with the top's own reference registers for the port budgets
+  (vw-1)
+* the top's ECO buffers each net over 90% of the slew limit by sign-off's
+  extraction, half way along its route (ms-3)
+* the top's ECO reads sign-off's extraction before the constraints and
+  repairs setup with a 50 ps margin, which closed the scan link into
+  engine 3 (fc-eco3); the base top's SIGNOFF PASS with flat timing,
+  scan shift, clock reports and targets passing (fc-eco3)
+* the ECO route takes the clock tree's non-default rule off before it
+  routes, which cleared the clock nets' spacing markers against the rails
+  and the DRT-1231 stop of the final top's ECO (ms-5, ms-5f)
+* the final revision: specified and reviewed (``doc/final_revision.rst``,
+  ``doc/design_review.rst`` section 3); RTL, model and bench; the stage in
+  the syndrome-select form, proved equal to the decode-first form
+  (``tb/final/unit/stage_equivalence.sh``); both levels signed off in the
+  base's outlines and pins (ms-4f, ms-5f), with flat timing, scan shift,
+  clock reports and the top's targets passing
+* hand-off views of both revisions (``make handoff``, ``make handoff
+  REVISION=final``; integration notes section 9)
+* CI: model tests, lock, design, bench, coverage, mutants, ``--early`` at
+  both levels, the partition's flow through placement with its check,
+  the final revision's bench and saturation run
+
+7.2 Flow of each run
+--------------------
+
+The RTL of both levels is the frozen RTL of e6b8a63, and the final
+revision's RTL that of ``rtl/final/``. Run te-f2 used the flow of
+cc41734, ms-1 that of 1b4354c, ms-2 that of 18a9fd9 with the ECO stage of
+c2b52f4, ms-3 that of caeec1a, fc-eco3 the top of ms-3 with the ECO stage
+of 7f0baec, te-f3 the final revision's RTL of 0d44661, te-f5 its
+syndrome-select RTL with the flow of 06775eb, ms-4 and ms-4f both
+revisions from clean checkouts of 4f26538, and ms-5 and ms-5f the tops'
+ECO, sign-off and own checks of both revisions at d89f236 on the builds
+of ms-4 and ms-4f. Runs ms-7 and ms-7f ran ``make signoff`` of both
+revisions whole from clean checkouts of tag ``1.0``. Figures at
+placement or after the clock tree use estimated parasitics, and sign-off
+figures are extracted and judged by ``signoff``.
+
+7.3 Pictures
+------------
+
+The routed partition of the base (run te-f2) holds the sixteen node SRAMs
+along the south edge in level order, mirrored in pairs around their pin
+channels, with the stage logic in the band above them.
+
+.. image:: images/tree_engine_routed.png
+
+The partition's clock spine has a tap at each SRAM pair (te-f2). The
+top's trunk runs from the west pin to the hub beside the partitions, with
+its branches to each partition pin and through a channel to the east
+band (ms-1).
+
+.. image:: images/tree_engine_clocks.png
+.. image:: images/flow_classifier_clocks.png
