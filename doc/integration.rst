@@ -290,19 +290,137 @@ REVISION=final`` for the final revision), from the routed databases that
 View       ``flow_classifier``                   ``tree_engine``
 =========  ====================================  ===========================
 GDS        merged layout with the partitions     layout of the partition
-LEF        not built                             abstract used by the top
-Liberty    not built                             timing model at SS, TT and FF
+LEF        abstract with supply pins on M8, M9   abstract used by the top
+Liberty    timing and power model at SS, TT, FF  timing model at SS, TT and FF
 netlist    Verilog with partition instances      Verilog of the partition
 SPEF       parasitics of the top                 parasitics of the partition
 SDC        ``func`` and ``shift``                ``func`` and ``shift``
 =========  ====================================  ===========================
 
-The top is delivered as a layout with its netlist, parasitics and
-constraints for chip-level timing; an abstract and a timing model of the
-whole top are not built. One SPEF serves every corner, because the kit
-has one set of RC rules for the slow and the fast corner. The SRAMs have
-typical-only abstract models, so every figure in the views that rests on
-SRAM timing or power is an estimate.
+One SPEF serves every corner, because the kit has one set of RC rules for
+the slow and the fast corner. The SRAMs have typical-only abstract models,
+so every figure in the views that rests on SRAM timing or power is an
+estimate.
+
+9.1 Abstract of the top
+-----------------------
+
+The LEF of ``flow_classifier`` (``flow/scripts/top_abstract.tcl``) holds
+the 190 signal pins, the supply pins and one obstruction on each layer
+from M1 to M9 over the whole outline. The supply pins ``VDD`` and ``VSS``
+are the M9 and M8 straps of section 7.1, on which the bumps of section
+7.2 land. The M1 and M2 rails inside are covered by the obstructions and
+are not pins.
+
+9.2 Timing model of the top
+---------------------------
+
+The Liberty view of ``flow_classifier`` is written from the routed top
+after its ECO, with its parasitics and the partitions by their own views,
+one corner a session and from the top's ``func`` constraints without the
+driving cell, in the way of the partition's views (specification section
+5.6). Its contents are listed below.
+
+======================  =======================================================
+Item                    Content
+======================  =======================================================
+setup, hold             every data and scan input against its own clock, as
+                        tables over the input transition from 5 to 320 ps,
+                        measured with the top's derates
+clock to output         every data and scan output against its own clock, the
+                        late arrival in the SS and TT views and the early one
+                        in the FF view, at the top's derates
+clock insertion         ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+                        ``clk`` and ``ring_clk``: the early and late arrival
+                        at the register from which the port budgets count
+``rst_n``,              no arc, because both are asynchronous at the pins and
+``ring_rst_n``          are sampled by the top's own synchronizers (section 5)
+``scan_en``,            no arc, because both are held at 0 in ``func``
+``test_mode``
+leakage                 ``cell_leakage_power`` of the whole block
+dynamic power           an energy on each rising edge of ``clk`` that gives the
+                        rest of the block's power on the sustained workload
+area                    the die, 119,012 um2
+======================  =======================================================
+
+The descriptor, verdict and core scan ports are timed against ``clk``
+only, and the ring ports and scan chain 8 against ``ring_clk`` only. The
+only paths between the two clocks are the ring crossings inside the top
+(specification section 5.3), so the view holds no arc between them. The
+insertion and the power of each corner are listed below for the base
+revision. Power is measured on both levels' netlists and parasitics with
+the activity that sign-off took from the bench's sustained workload, the
+partition's activity serving all four engines.
+
+======  ==============  ==============  =========  ==========  ==========
+Corner  ``clk`` (ps)    ``ring_clk``    Leakage    Dynamic     Total
+                        (ps)            (mW)       (mW)        (mW)
+======  ==============  ==============  =========  ==========  ==========
+SS      395.2 to 462.2  319.5 to 368.2  9.49       195.58      205.08
+TT      296.0 to 344.3  251.7 to 289.6  8.84       198.60      207.44
+FF      239.7 to 277.6  212.5 to 244.2  8.81       203.59      212.40
+======  ==============  ==============  =========  ==========  ==========
+
+The SRAMs' leakage, which their typical-only model gives at every corner,
+is 8.8 mW of each figure. At SS the measured power is 3.5% below sign-off's
+212.62 mW (run ms-7), with the same leakage: the switching power reads
+4.4 mW against sign-off's 9.2 mW, and sign-off adds 0.2 mW to each record
+SRAM (section 7.3). A chip budget should take sign-off's figure at SS
+(runs/ho-1.rst).
+
+9.3 Check of the model
+----------------------
+
+``make handoff-model-check`` times a wrapper around the Liberty view at each
+corner with the top's own clocks, mode, derates and port budgets, and
+compares each port's worst setup and hold slack with that of the routed
+top, read with its parasitics and the partitions' views. The budgets count
+from the insertion that the view states. A difference of more than 25 ps
+fails the check, the same margin that specification section 5.6 sets
+between the partition's views and flat timing. An output's hold at SS and
+TT and its setup at FF rest on the top's derate of the other arrival and
+are shown but not judged. The largest differences are listed below.
+
+========  ======  ======  ==========================  ===========================
+Revision  Corner  Judged  Largest judged difference   Largest on other arrival
+========  ======  ======  ==========================  ===========================
+base      SS      287     +22.0 ps, scan_in[2] hold   +103.9 ps, ring_in_ready
+                                                      hold
+base      TT      287     +14.2 ps, scan_in[2] hold   +73.2 ps, ring_in_ready hold
+base      FF      287     +9.8 ps, scan_in[2] hold    +78.6 ps, ring_in_ready
+                                                      setup
+final     SS      287     +16.5 ps, ring_in_data[5]   +203.1 ps, ring_in_ready
+                          hold                        hold
+final     TT      287     +12.4 ps, ring_in_data[5]   +147.2 ps, ring_in_ready
+                          hold                        hold
+final     FF      287     +9.0 ps, ring_in_data[5]    +123.3 ps, ring_in_ready
+                          hold                        setup
+========  ======  ======  ==========================  ===========================
+
+The judged differences are largest at inputs whose nets carry 17 to 22 fF
+to their first cells (``scan_in[2]``, ``ring_in_data``), which the check
+drives from a BUFx4 as one lumped load. The differences not judged are
+largest at ``ring_in_ready``, whose early path starts at another register
+than its late path and is far shorter than the top's derate of the late
+table makes it (runs/ho-1.rst). Every judged check of both revisions
+passes within 25 ps (run ho-1), and the check fails on a view with one
+setup arc 40 ps off.
+
+9.4 Four instances in the chip
+------------------------------
+
+The chip times each of the four instances by this Liberty view, with
+``clk`` and ``ring_clk`` asynchronous to each other. The chip's clock tree
+is balanced to the insertion that the view states at each clock pin, since
+the port budgets of specification section 9.2 count from that insertion at
+the instance's own registers. Before the chip's tree is built, OpenSTA
+stands the view's clock tree delay in for it, taking the early insertion
+for setup and the late one for hold, which reads both checks about 67 ps
+worse at SS than the budgets. Hold at the outputs is judged on the FF
+view, because the SS and TT views carry the late arrival. ``rst_n`` and
+``ring_rst_n`` need no timing at the chip, only the pulse widths of
+section 5, and the four instances share no signal, so each can take its
+own resets and its own branch of both clocks.
 
 10. Revisions
 =============

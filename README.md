@@ -126,6 +126,9 @@ Closed:
   clock reports and the top's targets passing
 - hand-off views of both revisions (`make handoff`, `make handoff
   REVISION=final`; integration notes section 9)
+- the top's LEF and Liberty at SS, TT and FF for the chip's four
+  instances, checked port by port against the routed top within 25 ps
+  (`make handoff-model-check`, integration notes section 9, run ho-1)
 - CI: model tests, lock, design, bench, coverage, mutants, `--early` at
   both levels, the partition's flow through placement with its check,
   the final revision's bench and saturation run
