@@ -53,3 +53,4 @@ ar-0,tree_engine,5ab450d,floorplan,,,,,,,"cell area of the released partitions b
 ar-1,tree_engine,4e6b60f,place,-0.014,,,,,9482,"attempt 1, not kept: decoder check bits from shared block parities and one threshold complement for the eight compares; compares grew by 109 um2, start 57.5%, stage path -14.2 ps at placement"
 ar-2,tree_engine,398e3ba,place,-0.035,,,,,9346,"attempt 2, not kept: partition mapped for area (start 55.7%, stage path -34.6 ps) and the delay mapping without its buffer pass (start 56.0%, +26.5 ps, placed area 9,393 against 9,395, the buffers return at placement); logic off the stage path holds about 28 um2 of area mapping"
 ar-3,tree_engine,398e3ba,global route,0.038,,0.006,0,,9229,"attempt 3, taken: decode-first stage with SLVT, LVT and RVT cells; start 53.1%; stage path +40.1 ps after setup repair at placement, +37.8 ps at global route; 415 um2 below the syndrome-select form at global route; SLVT 25.0% at placement"
+ho-1,flow_classifier,3800564,handoff,,,,,,,"top's LEF and Liberty at SS, TT and FF of both revisions from the routed databases of ms-7/ms-7f (after ECO); make handoff-model-check against the routed top, 25 ps: base +22.0 SS (scan_in[2] hold), +14.2 TT, +9.8 FF; final +16.5 SS (ring_in_data[5] hold), +12.4 TT, +9.0 FF; output checks on the other arrival shown, not judged (up to 203.1 ps, ring_in_ready hold at SS, final); fails on a view with desc_valid setup +40 ps (-38.8 ps); measured power 3.5% (base) and 5.4% (final) under sign-off at SS, cause not found"
