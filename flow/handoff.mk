@@ -44,7 +44,8 @@ $(TOP_VIEWS)/flow_classifier_fast.lib: $(BUILD)/flow_classifier/stamp/final.done
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,$(TOP_CORNERS), \
 	  POWER_CORNER=$(corner) POWER_TOP_DIR=$(BUILD)/flow_classifier POWER_ENGINE_DIR=$(ENGINE_VIEWS) \
-	  POWER_LIBS="$(call ORFS_LIBS,$(call LIB_KEY,$(corner)),$(corner))" \
+	  POWER_LIBS="$(sort $(call ORFS_LIBS,$(call LIB_KEY,$(corner)),$(corner)) \
+	    $(call PARTITION_LIBS,$(call LIB_KEY,$(corner))))" \
 	  POWER_TOP_ACTIVITY=$(call ACTIVITY,flow_classifier) POWER_ENGINE_ACTIVITY=$(call ACTIVITY,tree_engine) \
 	  POWER_OUT=$(TOP_VIEWS)/power_$(corner).tsv \
 	  sta -no_init -exit flow/scripts/top_power.tcl > $(TOP_VIEWS)/power_$(corner).log 2>&1 && \
