@@ -67,6 +67,11 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     lappend header [format "#   %-8s  %-6s  %8.2f  %9.2f  %s" $clock $corner $mean $at $name]
   }
 }
+lappend header "#"
+lappend header "# The register is the one nearest the mean at both corners. Sign-off"
+lappend header "# reads the project SDC a corner at a time and may take another one"
+lappend header "# there, which moves that clock's port budgets by the difference in"
+lappend header "# arrival."
 if { ![array size ::clock_arrival::chosen] } {
   error "handoff_sdc: $source_sdc named no reference register"
 }

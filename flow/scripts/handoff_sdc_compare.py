@@ -13,6 +13,14 @@ KIND_NAMES = {"max": "setup", "min": "hold"}
 # Half the reported 0.01 ps digit
 EXACT_PS = 0.005
 
+# Clocks of each group's port delays; the other groups take both
+GROUP_CLOCKS = {
+    "descriptor_in": ("clk",), "descriptor_out": ("clk",), "verdict_out": ("clk",),
+    "vector_in": ("clk",), "vector_out": ("clk",), "result_out": ("clk",),
+    "ring_in": ("ring_clk",), "ring_out": ("ring_clk",),
+    "registers": (),
+}
+
 SLACK = re.compile(r"^check: slack (\S+) (max|min) (\S+) (\S+)$")
 REFERENCE = re.compile(r"^check: reference (\S+) (project|handoff) (\S+) (\S+) (\S+) (.+)$")
 
@@ -83,15 +91,13 @@ def main():
     for corner in CORNERS:
         slacks, references = read_log(getattr(arguments, corner), (corner,), True)
         single.update(slacks)
-        largest = 0.0
         for (at, clock), sides in references.items():
             if set(sides) != {"project", "handoff"}:
                 sys.exit(f"{arguments.name}: {corner} names no {clock} register on both sides")
             project, handoff = sides["project"], sides["handoff"]
-            largest = max(largest, abs(handoff[0] - project[0]), abs(handoff[1] - project[1]))
-        if not references:
-            sys.exit(f"{arguments.name}: {corner} reports no reference register")
-        shift[corner] = largest
+            shift[corner, clock] = max(abs(handoff[0] - project[0]), abs(handoff[1] - project[1]))
+        if {clock for at, clock in references} != {"clk", "ring_clk"}:
+            sys.exit(f"{arguments.name}: {corner} reports no reference register of each clock")
     handoff = {}
     for corner in CORNERS:
         slacks, _ = read_log(getattr(arguments, f"handoff_{corner}"), (corner,), False)
@@ -107,7 +113,8 @@ def main():
     largest = {(corner, reading): 0.0 for corner in CORNERS for reading in ("joint", "single")}
     print(f"{arguments.name}: slack in ps, hand-off SDC in a bare sta against the project SDC")
     print(f"{arguments.name}: reference shift at one corner alone: "
-          + ", ".join(f"{corner} {shift[corner]:.3f}" for corner in CORNERS))
+          + ", ".join(f"{clock} {corner} {shift[corner, clock]:.3f}"
+                      for corner in CORNERS for clock in ("clk", "ring_clk")))
     print(f"{'group':<16}{'check':<7}{'corner':<7}{'project':>10}{'hand-off':>10}{'diff':>8}"
           f"{'one corner':>12}{'diff':>8}{'allowed':>9}")
     format_value = lambda value: "none" if value is None else f"{value:.2f}"
@@ -116,7 +123,8 @@ def main():
         for kind in KINDS:
             for group in group_names(joint):
                 key = (corner, kind, group)
-                allowed = EXACT_PS if group == "registers" else shift[corner] + EXACT_PS
+                clocks = GROUP_CLOCKS.get(group, ("clk", "ring_clk"))
+                allowed = max([shift[corner, clock] for clock in clocks], default=0.0) + EXACT_PS
                 bad_joint, difference = differ(joint[key], handoff[key], EXACT_PS)
                 bad_single, single_difference = differ(single[key], handoff[key], allowed)
                 for reading, value in (("joint", difference), ("single", single_difference)):
