@@ -2,11 +2,6 @@
 # handoff_sdc.mk    Standalone constraints of the hand-off
 # ----------------------------------------------------------------------
 
-# Each level's SDC of each mode is written out of the project SDC on the
-# routed database, in plain commands with the reference registers named,
-# into build/handoff/REVISION/LEVEL/LEVEL_MODE.sdc. The check reads it in
-# a bare sta and compares worst slacks by port group with the project SDC
-# at SS and FF.
 HANDOFF_MODES = func shift
 SDC_WORK      = $(BUILD)/handoff_sdc
 
@@ -14,7 +9,7 @@ SDC_WORK      = $(BUILD)/handoff_sdc
 HANDOFF_RUN ?=
 
 # Liberty files of one level and corner (SLOW or FAST), as ORFS lists
-# them; the top's list holds the partition's view from ENGINE_VIEWS
+# them. The top's list holds the partition's view from ENGINE_VIEWS.
 LEVEL_LIBS = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
              ENGINE_VIEWS=$(ENGINE_VIEWS) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')
@@ -72,7 +67,7 @@ handoff-sdc-check-$(1)-$(2): $(HANDOFF)/$(1)/$(1)_$(2).sdc
 	  --fast $(SDC_WORK)/$(1)_$(2)_project_fast.check.log \
 	  --handoff-slow $(SDC_WORK)/$(1)_$(2)_handoff_slow.check.log \
 	  --handoff-fast $(SDC_WORK)/$(1)_$(2)_handoff_fast.check.log \
-	  > $(SDC_WORK)/$(1)_$(2)_summary.txt; \
+	  > $(SDC_WORK)/$(1)_$(2)_summary.txt 2>&1; \
 	  status=$$$$?; cat $(SDC_WORK)/$(1)_$(2)_summary.txt; exit $$$$status
 endef
 

@@ -2,10 +2,6 @@
 # handoff_sdc_check.tcl    Worst slack by port group of one SDC
 # ----------------------------------------------------------------------
 
-# CHECK_SIDE=project runs in openroad on the routed database with the
-# project SDC, at the corners in CHECK_CORNERS. CHECK_SIDE=handoff runs in
-# a bare sta at one corner, with the netlist, Liberty, parasitics and the
-# written SDC alone.
 set level   $::env(CHECK_LEVEL)
 set side    $::env(CHECK_SIDE)
 set corners $::env(CHECK_CORNERS)
@@ -15,6 +11,9 @@ set spef    $::env(CHECK_SPEF)
 # Design and constraints
 # ======================================================================
 
+# The project side runs in openroad on the routed database, the hand-off
+# side in a bare sta with the netlist, Liberty, parasitics and the written
+# SDC alone
 if { $side == "project" } {
   unset -nocomplain ::env(SDC_SCAN_FREE) ::env(SDC_TIMING_VIEWS)
   define_corners {*}$corners
