@@ -7,12 +7,12 @@
 # SDC_TIMING_VIEWS. Neither may reach the hand-off.
 unset -nocomplain ::env(SDC_SCAN_FREE) ::env(SDC_TIMING_VIEWS)
 
-set level  $::env(HANDOFF_LEVEL)
-set mode   $::env(HANDOFF_MODE)
-set odb    $::env(HANDOFF_ODB)
-set spef   $::env(HANDOFF_SPEF)
+set level      $::env(HANDOFF_LEVEL)
+set mode       $::env(HANDOFF_MODE)
+set odb        $::env(HANDOFF_ODB)
+set spef       $::env(HANDOFF_SPEF)
 set source_sdc $::env(HANDOFF_SOURCE_SDC)
-set output $::env(HANDOFF_SDC)
+set output     $::env(HANDOFF_SDC)
 
 # Design at SS and FF
 # Both corners are loaded together, as in the flow, so that the reference
