@@ -9,10 +9,12 @@ SDC_WORK      = $(BUILD)/handoff_sdc
 HANDOFF_RUN ?=
 
 # Liberty files of one level and corner (SLOW or FAST), as ORFS lists
-# them. The top's list holds the partition's view from ENGINE_VIEWS.
+# them with the revision's settings, so that the final partition's list
+# holds SLVT. The top's list holds the partition's view from ENGINE_VIEWS.
 LEVEL_LIBS = $(shell $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-             ENGINE_VIEWS=$(ENGINE_VIEWS) print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')
+             ENGINE_VIEWS=$(ENGINE_VIEWS) $(call REVISION_ORFS,$(1)) \
+             print-$(2)_LIB_FILES | sed -n 's/^$(2)_LIB_FILES: //p')
 
 # ======================================================================
 # Writing
