@@ -286,16 +286,16 @@ every corner.
 REVISION=final`` for the final revision), from the routed databases that
 ``make signoff`` judged. Nothing of it is committed.
 
-=========  ====================================  ===========================
+=========  ====================================  ====================================
 View       ``flow_classifier``                   ``tree_engine``
-=========  ====================================  ===========================
+=========  ====================================  ====================================
 GDS        merged layout with the partitions     layout of the partition
 LEF        abstract with supply pins on M8, M9   abstract used by the top
 Liberty    timing and power model at SS, TT, FF  timing model at SS, TT and FF
 netlist    Verilog with partition instances      Verilog of the partition
 SPEF       parasitics of the top                 parasitics of the partition
-SDC        ``func`` and ``shift``                ``func`` and ``shift``
-=========  ====================================  ===========================
+SDC        ``func`` and ``shift``, standalone    ``func`` and ``shift``, standalone
+=========  ====================================  ====================================
 
 One SPEF serves every corner, because the kit has one set of RC rules for
 the slow and the fast corner. The SRAMs have typical-only abstract models,
@@ -421,6 +421,30 @@ view, because the SS and TT views carry the late arrival. ``rst_n`` and
 ``ring_rst_n`` need no timing at the chip, only the pulse widths of
 section 5, and the four instances share no signal, so each can take its
 own resets and its own branch of both clocks.
+
+9.5 Standalone constraints
+--------------------------
+
+The SDC of each level and mode in the hand-off is written by ``make
+handoff-sdc`` from the project's SDC on the routed database, with SS and
+FF loaded together (``flow/scripts/handoff_sdc.tcl``). It holds plain SDC
+commands in ps and fF, so chip integration reads it with the level's
+netlist and the cell Liberty files, and for the top with the partition's
+Liberty view of the same corner as well, with or without the SPEF. The
+clocks are propagated. Port delays count from the clock arrival at one
+register of each clock, named by ``-reference_pin``, and the file's
+header gives that register's arrival and the clock's mean arrival at SS
+and FF.
+
+``make handoff-sdc-check`` reads each written SDC in a bare ``sta`` with
+the routed netlist and SPEF. The worst setup and hold slack of every port
+group, of the paths between registers and of the whole level, at SS and
+FF, must equal those of the project's SDC read with both corners, to
+0.005 ps (run ho-2). Sign-off reads the project's SDC one corner at a
+time and may take another reference register there, so the hand-off
+figures can differ from sign-off's by that register's shift, at most
+6.3 ps (the final top's ``shift`` mode at FF, run ho-2). The check fails
+on one input delay raised by 0.5 ps and on a misnamed register.
 
 10. Revisions
 =============
