@@ -330,7 +330,11 @@ numbers without a document name are those of the final revision.
 The findings are listed below, those that change the specification first.
 A case that the specification already handles is listed as confirmed when
 it still needs a test. FR-18 follows run te-f3 and records the change of
-the stage's form that the run led to. The tests named are runs or cases
+the stage's form that the run led to. FR-19 reviews the return to the
+decode-first form with SLVT cells for release 1.1 (run ar-3). That review
+read the statement of work, the changed sections 3.3, 3.5 and 7.3, the
+two commits of the change and the run's reports, and recounted the SLVT
+share, leakage and hold cells on ar-3's databases. The tests named are runs or cases
 of the final revision's testbench, which is still to be written.
 
 .. list-table::
@@ -646,6 +650,34 @@ of the final revision's testbench, which is still to be written.
        stage for both values of ``LAST_LEVEL``
        (``tb/final/unit/stage_equivalence.sh``), the final revision's
        bench, and the stage path at SS through global route.
+   * - FR-19
+     - The decode-first stage built with SLVT, LVT and RVT cells for
+       release 1.1 (run ar-3), against the 35% SLVT limit, hold at FF,
+       leakage, the clock tree and the stage budget.
+     - The stage is built in the decode-first form and draws on SLVT so
+       that the stage path meets 1.0 GHz; LVT is named first for the flops
+       and the clock tree (3.3, 3.5).
+     - Minor. The form equals the released stage (the proof is not
+       vacuous: a mutant with the raw feature index fails it) and starts
+       at 53.1% by the measure of 7.3. But SLVT is 28.7% of the standard
+       cells at global route by the targets check's count, not the 25.0%
+       first reported, because synthesis places 30.2% before any repair.
+       The standard cells leak 427 uW at SS against 164 uW. The tree
+       builder hung 142 SLVT dummy loads on leaf nets. Hold repair after
+       the tree inserted 735 cells against 414 and stopped short of its
+       margin. The budget table of 3.5 did not add up (a wire counted
+       twice, the address mux inside the select, the capture insertion
+       left out). The top's ECO hold margin of 14 ps takes 309 endpoints
+       of the final top into hold repair against 7 at 8 ps, without a
+       setup margin on that repair.
+     - 3.3 states the SLVT share, the dummy loads and the leakage; 3.5
+       is restated at cell boundaries with the capture side; the records
+       give the share by the check's count. SLVT is not taken out of
+       synthesis in this release, because ar-3 is the timing that was
+       measured. The top's ECO is judged by its sign-off.
+     - ``make tree_engine-targets REVISION=final`` (SLVT line), the
+       partition's sign-off (hold at FF, power at SS) and the top's
+       sign-off in run ms-8.
 
 The findings that change the specification are settled in the final
 revision's documents as listed below. The tests named for every finding
@@ -672,9 +704,13 @@ FR-6     Outcomes after a ring or core reset stated (final revision
 FR-7     Stated as a limitation, with the host's own reload interval and
          the reload bound of FR-14 (final revision sections 6.2, 6.4).
 FR-8     Text of final revision sections 3.1 and 5.2 corrected.
-FR-18    The syndrome-select form is named (final revision section 3.3)
-         and proved equal to the decode-first form. The stage budget is
-         restated for it at placement (section 3.5), and its start
-         utilization of 57.1% is given in section 7.3. The path through
-         global route is still to be measured.
+FR-18    The syndrome-select form was named for release 1.0 and proved
+         equal to the decode-first form, and it met the stage path in
+         sign-off but started at 57.1%. Release 1.1 goes back to the
+         decode-first form with SLVT cells (FR-19, final revision section
+         3.3), which the same proof holds equal to the syndrome-select
+         stage.
+FR-19    SLVT share, dummy loads and leakage stated in final revision
+         section 3.3, and the stage budget restated in section 3.5. Hold,
+         power and the top's ECO are judged by run ms-8.
 =======  ==============================================================

@@ -234,10 +234,14 @@ injection acts on the loader's side of the SRAM (section 5.1), and nothing
 else stands between the SRAM's data pins and the decoder.
 
 The partition's cells are drawn from the SLVT, LVT and RVT libraries,
-with LVT for the flops and the clock tree, so that synthesis and the
-setup repair can place the fastest cells on the stage path. The SLVT
-cells stay within the 35% of specification section 9.4. Their leakage is
-accepted for the area that the form saves (section 7.3).
+so that synthesis and the setup repair can place the fastest cells on
+the stage path. LVT is named first and gives the flops and the clock
+buffers; the dummy loads that the tree builder hangs on leaf nets may be
+SLVT. Synthesis already uses SLVT beyond the stage path, and about 29%
+of the cells are SLVT after global route, within the 35% of specification
+section 9.4 (run ar-3). This raises the standard cells' leakage at SS
+about 2.6 times, by about 0.26 mW for each partition (design review
+FR-19). It is accepted for the area that the form saves (section 7.3).
 
 Two other forms were built before it. The syndrome-select form formed
 the branch of every single inversion of a threshold or feature-index bit
@@ -268,30 +272,37 @@ corrected flag leaves the verdict as the clean words give it.
 
 The stage path runs from one node SRAM's clock through the syndrome, the
 decode of the flip of each field bit and the correction of the threshold,
-through the compare, and through the 8:1 select by the corrected feature
-index, to the next SRAM's address pins. The worst stage path at global
-route (run ar-3, SS, propagated clocks, global-route parasitics) is
-listed below in the items of specification section 9.1.
+through the compare and the 8:1 select by the corrected feature index,
+and through the next stage's address mux to that SRAM's address pins.
+The worst stage path at global route (run ar-3, SS, propagated clocks,
+global-route parasitics) is listed below in the items of specification
+section 9.1. Each row runs to the output of its last cell, and the wire
+into a cell counts with that cell.
 
 =====================================================  ==========
 Item                                                   ar-3, ps
 =====================================================  ==========
 clock insertion at the launching SRAM                  170.5
 SRAM clock to data, 218 ps derated                     239.8
-syndrome, four XOR levels and wire                     205.4
+syndrome, four XOR levels                              205.4
 decode of the flip of the threshold bit                80.9
-correction of the threshold bit                        53.6
-compare                                                137.1
-8:1 select by the corrected index                      152.0
+correction of the threshold bit                        50.7
+compare                                                137.0
+8:1 select by the corrected index                      116.6
+address mux of the write slot                          35.4
 wire to the next SRAM's address pin                    5.2
 arrival                                                1,041.4
+clock edge and insertion at the capturing SRAM         1,153.8
+clock reconvergence credit                             10.5
+setup, 50 ps derated                                   -55.0
+uncertainty                                            -30.0
+required                                               1,079.3
 =====================================================  ==========
 
-Against the capture SRAM's clock, its 50 ps setup derated to 55.0 ps and
-the 30 ps uncertainty, the path meets with 37.8 ps. Of its 22 cells, 14
-are SLVT. The same form with LVT and RVT cells alone missed by 160.8 ps
-at placement and by 49.2 ps after route (runs te-e4, te-f3). The SRAM
-items rest on the typical-only model.
+The path meets with 37.8 ps. Of its 22 cells, 14 are SLVT. The same form
+with LVT and RVT cells alone missed by 160.8 ps at placement and by
+49.2 ps after route (runs te-e4, te-f3). The SRAM items rest on the
+typical-only model.
 
 4. Counters and registers
 =========================

@@ -50,7 +50,8 @@ start utilization                             57.1%         53.1%
 stage path at placement, before repair        +18.8 ps      -13.0 ps
 stage path at placement, after setup repair   +40.2 ps      +40.1 ps
 design area after the repair, um2             9,396         8,926
-SLVT cells after the repair                   0             6,056 of 24,249
+SLVT share after the repair                    0%            29.7%
+SLVT share at global route                    0%            28.7%
 worst setup slack after the tree              +2.2 ps       +21.1 ps
 worst hold slack after the tree               +10.0 ps      +6.0 ps
 design area after global route, um2           9,644         9,229
@@ -81,11 +82,17 @@ The decode-first stage with SLVT cells starts at 53.1%, within 54% +-
 than the released syndrome-select partition. At the same stage it is
 415 um2 smaller after global route, so the area saved at the start
 stays saved through placement and repair. Of the 22 cells of the worst
-stage path at global route, 14 are SLVT. The worst setup path at global
+stage path at global route, 14 are SLVT. The SLVT shares above count
+the standard cells as the targets check does, without taps, fill and
+SRAMs (6,056 of 20,384 after the repair, 6,504 of 22,668 at global
+route); synthesis already placed 30.2% before any repair. The worst setup path at global
 route (+7.7 ps) is a scan-enable path into a synchronizer's first stage,
 which only the flow's constraints time.
 
 The form is taken for release 1.1 (final revision section 3.3). Detailed
 route, sign-off, the top and the own checks of this partition are judged
-in run ms-8. SLVT leakage and its share after the top's repair were not
-measured here.
+in run ms-8. The design review of the change (FR-19) measured the rest
+on ar-3's global-route database: the standard cells leak 427 uW at SS
+against 164 uW in ms-7f, the clock-tree builder placed 142 SLVT dummy
+loads, and hold repair after the tree inserted 735 cells against 414 and
+stopped short of its 10 ps margin (RSZ-0064).

@@ -52,6 +52,6 @@ ms-7f,flow_classifier,ad2c4f3,signoff,0.029,0.000,0.002,0,0,1980,"make signoff R
 ar-0,tree_engine,5ab450d,floorplan,,,,,,,"cell area of the released partitions by function (area_breakdown.py on ms-7 and ms-7f floorplans): base 2,433 um2 (51.2%), final 3,390 um2 (57.1%); branches and pick 593, syndrome and correction 149, buffers +147"
 ar-1,tree_engine,4e6b60f,place,-0.014,,,,,9482,"attempt 1, not kept: decoder check bits from shared block parities and one threshold complement for the eight compares; compares grew by 109 um2, start 57.5%, stage path -14.2 ps at placement"
 ar-2,tree_engine,398e3ba,place,-0.035,,,,,9346,"attempt 2, not kept: partition mapped for area (start 55.7%, stage path -34.6 ps) and the delay mapping without its buffer pass (start 56.0%, +26.5 ps, placed area 9,393 against 9,395, the buffers return at placement); logic off the stage path holds about 28 um2 of area mapping"
-ar-3,tree_engine,398e3ba,global route,0.038,,0.006,0,,9229,"attempt 3, taken: decode-first stage with SLVT, LVT and RVT cells; start 53.1%; stage path +40.1 ps after setup repair at placement, +37.8 ps at global route; 415 um2 below the syndrome-select form at global route; SLVT 25.0% at placement"
+ar-3,tree_engine,398e3ba,global route,0.038,,0.006,0,,9229,"attempt 3, taken: decode-first stage with SLVT, LVT and RVT cells; start 53.1%; stage path +40.1 ps after setup repair at placement, +37.8 ps at global route; 415 um2 below the syndrome-select form at global route; SLVT 28.7% of the standard cells at global route"
 ho-1,flow_classifier,3800564,handoff,,,,,,,"top's LEF and Liberty at SS, TT and FF of both revisions from the routed databases of ms-7/ms-7f (after ECO); make handoff-model-check against the routed top, 25 ps: base +22.0 SS (scan_in[2] hold), +14.2 TT, +9.8 FF; final +16.5 SS (ring_in_data[5] hold), +12.4 TT, +9.0 FF; output checks on the other arrival shown, not judged (up to 203.1 ps, ring_in_ready hold at SS, final); fails on a view with desc_valid setup +40 ps (-38.8 ps); measured power 3.5% (base) and 5.4% (final) under sign-off at SS, cause not found"
 ho-2,flow_classifier,8bc3abb,handoff,,,,,,,"make handoff-sdc and handoff-sdc-check of both revisions on the routed databases of ms-7 and ms-7f: the standalone SDCs of both levels and modes, read by a bare sta with netlist, Liberty and SPEF, give every port group's, the register paths' and the whole level's setup and hold slack at SS and FF equal to the project SDC read with both corners (0.000 ps at 0.001 ps); against sign-off's one-corner reading they differ only by the reference register's shift, at most 6.29 ps (final top, shift, FF hold at the descriptor inputs); the check fails on one input delay raised by 0.5 ps and on a misnamed register"
