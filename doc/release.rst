@@ -198,6 +198,86 @@ revision's pictures in ``make images``. None of them is a flow input.
 * The locked limits' cell counts are twice the statement of work's
   estimates; nothing fails on them.
 
+3. Hand-off, 1.0.1
+==================
+
+3.1 What is released
+--------------------
+
+Release 1.0.1 is the layout of release 1.0, both revisions unchanged,
+with the hand-off that chip integration needs to place the top four
+times (integration notes section 9): the top's LEF and its Liberty at SS,
+TT and FF, a standalone SDC of each level and mode, and ``make release``,
+which judges both revisions from a clean checkout (section 5).
+
+3.2 Commit
+----------
+
+The release is tagged ``1.0.1`` (commit 4e41845, on the branch
+``release-1.0.1``). The tagged commit is tag ``1.0`` with
+the hand-off's targets and scripts (``flow/handoff.mk``,
+``flow/handoff_sdc.mk`` and the scripts that they call), ``make
+release``, the integration notes and the records of runs ho-1 and ho-2.
+None of them is an input of a layout stage, so every stage's content
+stamp equals its value in release 1.0.
+
+3.3 Runs
+--------
+
+In a clean checkout of the tagged commit, with ``build/`` on a copy of
+the routed databases and sign-off folders of runs ms-7 and ms-7f, the
+commands below ran with no layout stage rerun and ended with exit status
+0 for both revisions::
+
+   make handoff HANDOFF_RUN=ms-7 && make handoff-model-check && make handoff-sdc-check
+   make handoff REVISION=final HANDOFF_RUN=ms-7f && make handoff-model-check REVISION=final \
+     && make handoff-sdc-check REVISION=final
+
+The model check times a wrapper around the top's Liberty view at each
+corner against the routed top, port by port, with a tolerance of 25 ps
+(run ho-1). The largest judged differences are listed below.
+
+========  ===================================  ===================================
+Corner    Base                                 Final revision 1.0
+========  ===================================  ===================================
+SS        +22.0 ps, ``scan_in[2]`` hold        +16.5 ps, ``ring_in_data[5]`` hold
+TT        +14.2 ps, ``scan_in[2]`` hold        +12.4 ps, ``ring_in_data[5]`` hold
+FF        +9.8 ps, ``scan_in[2]`` hold         +9.0 ps, ``ring_in_data[5]`` hold
+========  ===================================  ===================================
+
+Output hold at SS and TT and output setup at FF rest on the other
+arrival of each output's table and are shown but not judged (up to
+203.1 ps at ``ring_in_ready`` in the final revision's SS view).
+
+The SDC check reads each standalone SDC in a bare ``sta`` and compares
+the worst setup and hold slack of every port group, of the register paths
+and of the whole level with the project's SDC read with SS and FF
+together (run ho-2). Every figure of both levels, modes and revisions
+was equal to the reported 0.01 ps. Against sign-off's reading of one
+corner at a time, the figures move by the reference register's shift
+alone, at most 3.30 ps in the base (the top's ``shift`` mode at FF) and
+6.29 ps in the final revision (the same place).
+
+3.4 Open at the release
+-----------------------
+
+As for release 1.0 (section 2.4), and the following:
+
+* The top's Liberty carries one delay table per output, the late
+  arrival at SS and TT and the early one at FF, so chip integration must
+  judge output hold on the FF view (integration notes section 9.4).
+* The power in the top's Liberty reads 3.5% (base) and 5.4% (final
+  revision) below sign-off's at SS, mostly in switching power. The cause
+  was not found, and a chip budget takes sign-off's figure.
+* The top has no Liberty view of the ``shift`` mode, and its LEF was read
+  back into OpenROAD but not compared with the GDS.
+
+4. Final revision, 1.1
+======================
+
+Release 1.1 is judged by run ms-8 (``make release`` from a clean checkout
+of commit 8c8b22b), which is in progress.
+
 5. Judging a release
 ====================
 
