@@ -23,7 +23,7 @@ the east, the record SRAMs in two columns in the west.
 |---|---|---|---|---|---|
 | `base-1.0` | base, parity node words | tag `base-1.0` | `make signoff`, runs ms-4 and ms-7 | SIGNOFF PASS at both levels, every own check passes | one-period ring reset |
 | `1.0` | final, SEC-DED node words | tag `1.0` | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
-| `1.0.1` | both, hand-off of 1.0 | tag `1.0.1` | `make handoff` of both revisions with its checks, runs ho-1 and ho-2 | the top's LEF and Liberty and the standalone SDCs built and checked | as 1.0 |
+| `1.0.1` | both, hand-off of 1.0 | tag `1.0.1` (4e41845) | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
 | `1.1` | final, area recovered | not yet released | `make release`, run ms-8, in progress | to come | to come |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
