@@ -275,8 +275,40 @@ As for release 1.0 (section 2.4), and the following:
 4. Final revision, 1.1
 ======================
 
-Release 1.1 is judged by run ms-8 (``make release`` from a clean checkout
-of commit 8c8b22b), which is in progress.
+Release 1.1 builds the final partition in the decode-first form with
+SLVT cells on its stage path (``doc/final_revision.rst`` section 3.3, run
+ar-3) and the final top's ECO with a hold margin of 14 ps. Run ms-8
+(``runs/ms-8.rst``) judged it with ``make release NUM_CORES=6
+SIGNOFF_FLAGS=--record`` in a clean checkout of commit b64646e, whose
+layout inputs are those of 8c8b22b, in 4 h 57 min on 12 cores.
+
+======================  =========================================================
+Level                   Verdict of ``signoff run`` in ms-8
+======================  =========================================================
+``tree_engine``         SIGNOFF PASS, 28 items; setup +47.8 ps at SS, hold
+                        +6.3 ps at FF; frozen unchanged; start 53.2%, SLVT 28.5%
+``flow_classifier``     SIGNOFF PASS, 29 items; setup +27.5 ps at SS, hold
+                        +7.7 ps at FF; frozen unchanged
+======================  =========================================================
+
+The base repeated ms-7's figures at both levels with every own check
+passing. Of the final revision's own checks, the partition's targets,
+scan shift, clock reports and four-state run passed, and the top's scan
+shift, targets and clock reports passed. Flat timing failed its
+agreement check: every slack is positive, but the hold slack of the
+paths into the partitions at SS reads 119.8 ps flat and 85.7 ps through
+the partition's views, 34.1 ps apart, beyond the check's margin. ``make
+release`` therefore ended with ``final exit 2``.
+
+Release 1.1 is not tagged. Open:
+
+* Flat timing's agreement of ``into_partitions`` hold at SS in the final
+  revision (+34.1 ps, views pessimistic); cause not traced.
+* ``make handoff`` of both revisions and the model and SDC checks were
+  not run on ms-8's build.
+* The findings of design review FR-19 on the decode-first stage with
+  SLVT cells (leakage, dummy clock loads, hold cells) stand as listed in
+  ``doc/design_review.rst``.
 
 5. Judging a release
 ====================

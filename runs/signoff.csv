@@ -33,22 +33,22 @@ flow_classifier_final,bench_trigger_latency_cycles,33
 flow_classifier_final,bench_unknown_verdicts,0
 flow_classifier_final,bench_verdicts_per_1000_cycles,500
 flow_classifier_final,bench_workload_triggers,80
-flow_classifier_final,cell_area_um2,1979.91
+flow_classifier_final,cell_area_um2,1998.22
 flow_classifier_final,core_area_um2,118853
 flow_classifier_final,die_area_um2,119012
 flow_classifier_final,double_burst_missed,0
 flow_classifier_final,double_burst_uncounted,0
 flow_classifier_final,excepted_endpoints,1512
 flow_classifier_final,exceptions,28
-flow_classifier_final,hold_slack_ns,0.001811
+flow_classifier_final,hold_slack_ns,0.007709
 flow_classifier_final,latency_bound_slack_cycles,1
 flow_classifier_final,max_delays_ns,11
 flow_classifier_final,period_ns,1
-flow_classifier_final,power_mw,219.837
-flow_classifier_final,setup_slack_ns,0.028782
+flow_classifier_final,power_mw,221.272
+flow_classifier_final,setup_slack_ns,0.027494
 flow_classifier_final,synth_cells,9887
 flow_classifier_final,timed_endpoints,12414
-flow_classifier_final,wire_length_um,159396
+flow_classifier_final,wire_length_um,159594
 tree_engine,bench_tree_depth,16
 tree_engine,bench_trigger_latency_cycles,33
 tree_engine,bench_verdicts_per_1000_cycles,500
@@ -82,16 +82,16 @@ tree_engine_final,bench_trigger_latency_cycles,33
 tree_engine_final,bench_unknown_verdicts,0
 tree_engine_final,bench_verdicts_per_1000_cycles,500
 tree_engine_final,bench_workload_triggers,80
-tree_engine_final,cell_area_um2,3531.23
+tree_engine_final,cell_area_um2,3116.62
 tree_engine_final,core_area_um2,16460.1
 tree_engine_final,die_area_um2,16558.4
 tree_engine_final,excepted_endpoints,1016
 tree_engine_final,exceptions,20
-tree_engine_final,hold_slack_ns,0.004783
+tree_engine_final,hold_slack_ns,0.006258
 tree_engine_final,max_delays_ns,1
 tree_engine_final,period_ns,1
-tree_engine_final,power_mw,51.5442
-tree_engine_final,setup_slack_ns,0.037617
-tree_engine_final,synth_cells,27759
+tree_engine_final,power_mw,51.9102
+tree_engine_final,setup_slack_ns,0.047794
+tree_engine_final,synth_cells,19754
 tree_engine_final,timed_endpoints,15188
-tree_engine_final,wire_length_um,133229
+tree_engine_final,wire_length_um,112845

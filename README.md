@@ -24,7 +24,7 @@ the east, the record SRAMs in two columns in the west.
 | `base-1.0` | base, parity node words | tag `base-1.0` | `make signoff`, runs ms-4 and ms-7 | SIGNOFF PASS at both levels, every own check passes | one-period ring reset |
 | `1.0` | final, SEC-DED node words | tag `1.0` | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
 | `1.0.1` | both, hand-off of 1.0 | tag `1.0.1` (4e41845) | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
-| `1.1` | final, area recovered | not yet released | `make release`, run ms-8, in progress | to come | to come |
+| `1.1` | final, area recovered | not tagged; judged at b64646e | `make release`, run ms-8 | SIGNOFF PASS at both levels (partition start 53.2%, top hold +7.7 ps at FF); own checks pass but flat timing's agreement | flat and views differ by 34.1 ps on hold into the partitions at SS |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
@@ -47,9 +47,9 @@ another run is named. Sign-off figures are extracted and judged by
 | flat timing | both levels | setup +25.8 ps, hold +4.4 ps at FF | setup +31.2 ps, hold +1.8 ps at FF |
 | trigger latency | at most 34 cycles at depth 16 | 33 | 33 |
 | throughput | 500 verdicts per 1,000 cycles | 500 | 500 |
-| partition start utilization | 54% +- 1.5 for the final revision | 51.2% | 57.1%, a miss (53.1% in ar-3) |
+| partition start utilization | 54% +- 1.5 for the final revision | 51.2% | 57.1%, a miss in 1.0; 53.2% in ms-8 |
 | channels between partitions | at most 12 um | 10.24 to 10.29 um | unchanged |
-| SLVT share | at most 35% | 0% | 0% (28.7% in ar-3) |
+| SLVT share | at most 35% | 0% | 0% in 1.0; 28.5% in ms-8 |
 | static IR drop | 1% partition, 2% top | 0.37% and 0.40%; 1.56% and 1.50% | 1.62% and 1.55% at the top |
 | power at SS, workload | none | 212.6 mW | 219.8 mW |
 | full scan | every flop | 3 + 9 chains shift through | 3 + 9 chains shift through |
@@ -73,8 +73,8 @@ The test command, which CI runs, is `make ci`. It runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the partition, the final revision's bench and
 saturation run, `signoff run --early` at both levels and the partition's
-flow through placement with its floorplan and scan check. It took 1,287 s
-from a clean clone of c13c25e with an empty HOME, on 3 threads beside a
+flow through placement with its floorplan and scan check. It took 1,347 s
+from a clean clone of b64646e with an empty HOME, on 3 threads beside a
 release run.
 
 | Command | Result |
@@ -89,15 +89,19 @@ Other targets are listed and explained in the `Makefile`.
 
 ## Open
 
-- Release 1.1 is being judged (run ms-8). Until it passes, the final
-  revision's start utilization of 57.1% stands in `signoff/pending`.
+- Release 1.1 (run ms-8, `runs/ms-8.rst`): both final levels give
+  SIGNOFF PASS and the partition starts at 53.2%, so `signoff/pending`
+  is empty, but the final revision's flat timing fails its agreement
+  check (hold into the partitions at SS, flat 119.8 ps against views
+  85.7 ps), so `make release` ended with exit status 2 and 1.1 is not
+  tagged. Its hand-off views were not built.
 - The base's ring reset of exactly one `ring_clk` period leaves
   `ring_in_ready` high for a cycle while the stops are in reset (`make
   base-short-ring-reset`, not in CI). The integration notes ask for two
   periods; the final revision fixes it.
 - The final revision's bench takes 45 to 77 s against the guideline of
   40 s, set by its ring frames.
-- The final top's hold at FF is +1.8 ps in release 1.0.
+- The final top's hold at FF is +1.8 ps in release 1.0 (+7.7 ps in ms-8).
 - The final top's mutants leave three survivors that cannot change an
   output (`tb/test_plan.rst` section 4), and counter saturation in CI
   starts from deposited values.
