@@ -74,8 +74,35 @@ proc group_slack { kind args } {
   return [format "%.1f" $worst]
 }
 
-set engine_inputs  [get_pins -of_objects $engines -filter "direction == input"]
-set engine_outputs [get_pins -of_objects $engines -filter "direction == output"]
+# Functional mode holds scan_en and test_mode at 0. Flat timing carries
+# that case through every scan flop's select, so no path through a
+# partition's scan pins is timed flat. The views' arcs at those pins carry
+# no such condition (abstract.tcl measures them with scan_en free), so the
+# top on the views times the scan links between the partitions and from
+# the scan ports as if they were data paths. The groups compared below
+# therefore take the partitions' other pins, and the scan pins form a group
+# of their own, in which the flat run must find no path at all.
+proc scan_pin { pin } {
+  set name [lindex [split [get_full_name $pin] /] end]
+  return [expr { [string match {scan_in\[*\]} $name] || [string match {scan_out\[*\]} $name]
+                 || $name == "scan_en" || $name == "test_mode" }]
+}
+set engine_inputs  {}
+set engine_outputs {}
+set engine_scan    {}
+foreach pin [get_pins -of_objects $engines] {
+  if { [scan_pin $pin] } {
+    lappend engine_scan $pin
+  } elseif { [get_property $pin direction] == "input" } {
+    lappend engine_inputs $pin
+  } else {
+    lappend engine_outputs $pin
+  }
+}
+# 4 engines, each with 3 scan inputs, 3 scan outputs, scan_en and test_mode
+if { [llength $engine_scan] != 8 * [llength $engines] } {
+  error "flat_timing: [llength $engine_scan] scan pins on [llength $engines] partitions, not 8 each"
+}
 set registers      [all_registers -edge_triggered -data_pins]
 set inner {}
 set outer {}
@@ -94,6 +121,8 @@ foreach kind { max min } {
   puts [format "flat: %s %s %s out_of_partitions %s" $view $corner $kind \
     [group_slack $kind -through $engine_outputs]]
   puts [format "flat: %s %s %s top_registers %s" $view $corner $kind [group_slack $kind -to $outer]]
+  puts [format "flat: %s %s %s scan_pins %s" $view $corner $kind \
+    [group_slack $kind -through $engine_scan]]
   if { [llength $inner] } {
     puts [format "flat: %s %s %s partition_registers %s" $view $corner $kind [group_slack $kind -to $inner]]
   }
