@@ -645,6 +645,18 @@ the same ones (``top_clock_reference`` in the top's SDC, which sign-off
 never sets). On run ms-2's databases the two then agreed within 14.3 ps in
 every group, against 28.8 ps before.
 
+Flat timing compares three groups: paths into the partitions, through
+their data inputs, paths out of them, and paths to the top's registers.
+The clock pins are left out of the first group. On the views a path
+launched inside a partition starts at the view's clock pin, so a group
+taken through every input pin also holds the paths out of the
+partitions, while flat the same path starts at the register inside. In
+runs ms-3 to ms-5 the views' hold into the partitions at SS therefore
+equalled their hold out of them (84.2 ps), and in run ms-8 it read
+85.7 ps against 119.8 ps flat, which counted only the paths that do enter
+the final partition. With the clock pins left out, the groups of the two
+runs hold the same paths (run ms-9).
+
 6. Clock gating and scan
 ========================
 

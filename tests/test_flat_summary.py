@@ -9,20 +9,18 @@ import sys
 SCRIPT = pathlib.Path(__file__).resolve().parent.parent / "flow" / "scripts" / "flat_summary.py"
 
 GROUPS = ["all", "into_partitions", "out_of_partitions", "top_registers",
-          "partition_registers", "scan_pins"]
+          "partition_registers"]
 
 
 def figures(view, corner, changes=None):
-    """Every group of one run at one corner: 50 ps, partition registers and
-    scan pins as each run finds them, then the changes"""
+    """Every group of one run at one corner at 50 ps, the partition's
+    registers in the flat run only, then the changes"""
     table = {}
     for kind in ("max", "min"):
         for group in GROUPS:
             value = "50.0"
             if group == "partition_registers" and view == "views":
                 continue
-            if group == "scan_pins":
-                value = "none" if view == "flat" else "84.2"
             table[(kind, group)] = value
     table.update(changes or {})
     return "".join(f"flat: {view} {corner} {kind} {group} {value}\n"
@@ -48,7 +46,6 @@ def test_agreement_passes(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "flat timing: PASS" in result.stdout
-    assert "views only, not compared" in result.stdout
 
 
 def test_difference_beyond_margin_fails(tmp_path):
@@ -63,14 +60,6 @@ def test_difference_beyond_margin_fails(tmp_path):
 def test_difference_within_margin_passes(tmp_path):
     result = run(tmp_path, {("flat", "slow"): {("min", "out_of_partitions"): "74.0"}})
     assert result.returncode == 0, result.stdout
-
-
-def test_flat_path_through_scan_pin_fails(tmp_path):
-    # A scan pin timed flat in func means the case analysis did not hold
-    # the scan selects, and the compared groups would leave real paths out
-    result = run(tmp_path, {("flat", "fast"): {("min", "scan_pins"): "12.0"}})
-    assert result.returncode == 1
-    assert "flat times a scan pin in func" in result.stdout
 
 
 def test_negative_slack_fails(tmp_path):

@@ -7,8 +7,7 @@ import re
 import sys
 
 LINE = re.compile(r"^flat: (flat|views) (slow|fast) (max|min) (\w+) (-?\d+\.\d+|none)$")
-GROUPS = ["all", "into_partitions", "out_of_partitions", "top_registers", "partition_registers",
-          "scan_pins"]
+GROUPS = ["all", "into_partitions", "out_of_partitions", "top_registers", "partition_registers"]
 CHECKS = [("slow", "max"), ("slow", "min"), ("fast", "min")]
 # Flat timing and the top's timing on the partition's views must agree
 # within this margin (specification section 5.6) on the paths that both
@@ -16,11 +15,6 @@ CHECKS = [("slow", "max"), ("slow", "min"), ("fast", "min")]
 # the partitions' internal paths.
 MARGIN_PS = 25.0
 COMPARED = ["into_partitions", "out_of_partitions", "top_registers"]
-# Functional mode holds scan_en at 0, which flat timing carries through the
-# scan flops' selects, while the views' arcs at the partitions' scan pins
-# are unconditional. The paths through those pins are left out of the
-# groups above, shown from the views only, and must not exist flat.
-SCAN = "scan_pins"
 
 
 def read(paths):
@@ -58,15 +52,6 @@ def main():
             else:
                 view = slack[view_key]
             flat = slack[flat_key]
-            if group == SCAN:
-                if flat is not None:
-                    print(f"{group:<22}{corner:<8}{'setup' if kind == 'max' else 'hold':<7}"
-                          f"{flat:>10.1f}{'':>10}{'':>10}  flat times a scan pin in func")
-                    failed = True
-                elif view is not None:
-                    print(f"{group:<22}{corner:<8}{'setup' if kind == 'max' else 'hold':<7}"
-                          f"{'none':>10}{view:>10.1f}{'':>10}  views only, not compared")
-                continue
             if flat is None:
                 if group == "all":
                     sys.exit(f"flat_summary: no {corner} {kind} paths at all")

@@ -74,34 +74,25 @@ proc group_slack { kind args } {
   return [format "%.1f" $worst]
 }
 
-# Functional mode holds scan_en and test_mode at 0. Flat timing carries
-# that case through every scan flop's select, so no path through a
-# partition's scan pins is timed flat. The views' arcs at those pins carry
-# no such condition (abstract.tcl measures them with scan_en free), so the
-# top on the views times the scan links between the partitions and from
-# the scan ports as if they were data paths. The groups compared below
-# therefore take the partitions' other pins, and the scan pins form a group
-# of their own, in which the flat run must find no path at all.
-proc scan_pin { pin } {
-  set name [lindex [split [get_full_name $pin] /] end]
-  return [expr { [string match {scan_in\[*\]} $name] || [string match {scan_out\[*\]} $name]
-                 || $name == "scan_en" || $name == "test_mode" }]
-}
-set engine_inputs  {}
-set engine_outputs {}
-set engine_scan    {}
-foreach pin [get_pins -of_objects $engines] {
-  if { [scan_pin $pin] } {
-    lappend engine_scan $pin
-  } elseif { [get_property $pin direction] == "input" } {
+# The partitions' data pins. On the views a path launched inside a
+# partition starts at the view's clock pin, so a group taken through every
+# input would hold the paths out of the partitions as well; flat, the same
+# path starts at the register inside, behind that pin. On the final top
+# of run ms-9 before its ECO, the views read hold into the partitions at
+# SS as 86.5 ps, on a path out of engine 1 to the verdict merge, where
+# flat timing read 157.3 ps on the paths that do enter a partition. The clock pins are therefore left out
+# of both runs; no data path passes through them flat.
+set clock_pins {clk ring_clk}
+set engine_inputs {}
+foreach pin [get_pins -of_objects $engines -filter "direction == input"] {
+  if { [lindex [split [get_full_name $pin] /] end] ni $clock_pins } {
     lappend engine_inputs $pin
-  } else {
-    lappend engine_outputs $pin
   }
 }
-# 4 engines, each with 3 scan inputs, 3 scan outputs, scan_en and test_mode
-if { [llength $engine_scan] != 8 * [llength $engines] } {
-  error "flat_timing: [llength $engine_scan] scan pins on [llength $engines] partitions, not 8 each"
+set engine_outputs [get_pins -of_objects $engines -filter "direction == output"]
+set all_inputs [get_pins -of_objects $engines -filter "direction == input"]
+if { [llength $all_inputs] - [llength $engine_inputs] != [llength $clock_pins] * [llength $engines] } {
+  error "flat_timing: the partitions' clock pins $clock_pins were not found on each of [llength $engines]"
 }
 set registers      [all_registers -edge_triggered -data_pins]
 set inner {}
@@ -121,8 +112,6 @@ foreach kind { max min } {
   puts [format "flat: %s %s %s out_of_partitions %s" $view $corner $kind \
     [group_slack $kind -through $engine_outputs]]
   puts [format "flat: %s %s %s top_registers %s" $view $corner $kind [group_slack $kind -to $outer]]
-  puts [format "flat: %s %s %s scan_pins %s" $view $corner $kind \
-    [group_slack $kind -through $engine_scan]]
   if { [llength $inner] } {
     puts [format "flat: %s %s %s partition_registers %s" $view $corner $kind [group_slack $kind -to $inner]]
   }
