@@ -712,5 +712,8 @@ FR-18    The syndrome-select form was named for release 1.0 and proved
          stage.
 FR-19    SLVT share, dummy loads and leakage stated in final revision
          section 3.3, and the stage budget restated in section 3.5. Hold,
-         power and the top's ECO are judged by run ms-8.
+         power and the top's ECO are judged by runs ms-8 and ms-9,
+         SIGNOFF PASS at both levels; the leakage, dummy loads and the
+         ECO's hold repair without a setup margin stay open in release
+         1.1.
 =======  ==============================================================

@@ -699,28 +699,32 @@ figure to run te-f2) and run ms-4f for the final revision. Setup and hold
 are the worst of every path in ``func``, power is that of the sustained
 workload at SS, insertion is the mean ``clk`` arrival at the partition's
 registers from its pin, and hold cells are those that the flow's repair
-inserted after the tree and at global route.
+inserted after the tree and at global route. The column of release 1.1
+is from run ms-9 (``make signoff REVISION=final`` from a clean checkout,
+``runs/ms-9.rst``), whose figures equal run ms-8's: its figures are those
+of sign-off's report (``report.json``), whose IR drop is the worst of
+the two supplies; the rows marked "not read" were not read in ms-9.
 
-==========================================  ===============  ===============
-Figure                                      Base (ms-4)      Final (ms-4f)
-==========================================  ===============  ===============
-synthesized cells                           17,245           27,759
-cells after route, buffers and ties aside   16,941           25,517
-placed cells                                19,412           26,652
-cell area after route                       2,723 um2        3,531 um2
-utilization in the core after route         53.7%            58.6%
-wire length                                 103,646 um       133,229 um
-setup slack at SS                           +12.1 ps         +37.6 ps
-setup slack at TT                           +140.4 ps        +152.0 ps
-hold slack at SS                            +22.8 ps         +26.7 ps
-hold slack at FF                            +6.1 ps          +4.8 ps
-``clk`` insertion at SS, TT, FF (mean)      260, 196, 161    255, 194, 160
-clock skew at SS                            57.6 ps          38.8 ps
-clock slew at TT                            24.5 ps          21.2 ps
-hold cells inserted                         741              492
-power at SS, workload                       49.75 mW         51.54 mW
-static IR drop, VDD and VSS                 0.37%, 0.40%     0.35%, 0.37%
-==========================================  ===============  ===============
+==========================================  ===============  ===============  ===============
+Figure                                      Base (ms-4)      Final (ms-4f)    1.1 (ms-9)
+==========================================  ===============  ===============  ===============
+synthesized cells                           17,245           27,759           19,754
+cells after route, buffers and ties aside   16,941           25,517           not read
+placed cells                                19,412           26,652           22,680
+cell area after route                       2,723 um2        3,531 um2        3,117 um2
+utilization in the core after route         53.7%            58.6%            not read
+wire length                                 103,646 um       133,229 um       112,845 um
+setup slack at SS                           +12.1 ps         +37.6 ps         +47.8 ps
+setup slack at TT                           +140.4 ps        +152.0 ps        +165.2 ps
+hold slack at SS                            +22.8 ps         +26.7 ps         +22.7 ps
+hold slack at FF                            +6.1 ps          +4.8 ps          +6.3 ps
+``clk`` insertion at SS, TT, FF (mean)      260, 196, 161    255, 194, 160    257, 195, 161
+clock skew at SS                            57.6 ps          38.8 ps          not read
+clock slew at TT                            24.5 ps          21.2 ps          22.9 ps
+hold cells inserted                         741              492              not read
+power at SS, workload                       49.75 mW         51.54 mW         51.91 mW
+static IR drop, VDD and VSS                 0.37%, 0.40%     0.35%, 0.37%     0.41%, worst
+==========================================  ===============  ===============  ===============
 
 The worst setup path of both revisions is a vector input, so the stage
 path of the final revision lies above its worst figure. Insertion is in
@@ -732,35 +736,38 @@ final revision (``runs/ms-5.rst``), both on the partitions and tops to GDS
 of runs ms-4 and ms-4f. Insertion is the ``clk`` arrival at the top's own
 registers from the pin, from the project's clock report. The power and
 the IR drop include the four partitions, each with the power of its own
-revision's run.
+revision's run. The column of release 1.1 is from sign-off of the top in
+run ms-9, its insertion and spread from the project's clock report at SS,
+and its ECO and flat-timing rows from the run's own steps.
 
-==========================================  ===============  ===============
-Figure                                      Base (ms-5)      Final (ms-5f)
-==========================================  ===============  ===============
-synthesized cells of the top                9,968            9,887
-placed cells of the top                     12,534           12,559
-cell area of the top                        1,972 um2        1,980 um2
-cells of all levels                         77,190           111,418
-wire length of the top                      159,725 um       159,396 um
-setup slack at SS                           +22.3 ps         +28.8 ps
-setup slack at TT                           +145.1 ps        +139.2 ps
-hold slack at SS                            +19.9 ps         +18.5 ps
-hold slack at FF                            +4.4 ps          +1.8 ps
-``clk`` insertion at SS, top registers      444.4 to 500.3   420.2 to 464.1
-``clk`` spread at SS, top registers         55.9 ps          43.9 ps
-power at SS, workload                       212.6 mW         219.8 mW
-static IR drop, VDD and VSS                 1.56%, 1.50%     1.62%, 1.55%
-ECO before repair: setup, hold              -17.5, -16.6 ps  +38.9, -10.9 ps
-slew buffers by the extraction              3                1
-flat timing: setup at SS, hold at FF        +25.8, +4.4 ps   +31.2, +1.8 ps
-==========================================  ===============  ===============
+==========================================  ===============  ===============  ===============
+Figure                                      Base (ms-5)      Final (ms-5f)    1.1 (ms-9)
+==========================================  ===============  ===============  ===============
+synthesized cells of the top                9,968            9,887            9,887
+placed cells of the top                     12,534           12,559           12,739
+cell area of the top                        1,972 um2        1,980 um2        1,998 um2
+cells of all levels                         77,190           111,418          86,962
+wire length of the top                      159,725 um       159,396 um       159,594 um
+setup slack at SS                           +22.3 ps         +28.8 ps         +27.5 ps
+setup slack at TT                           +145.1 ps        +139.2 ps        +137.9 ps
+hold slack at SS                            +19.9 ps         +18.5 ps         +11.1 ps
+hold slack at FF                            +4.4 ps          +1.8 ps          +7.7 ps
+``clk`` insertion at SS, top registers      444.4 to 500.3   420.2 to 464.1   414.7 to 463.0
+``clk`` spread at SS, top registers         55.9 ps          43.9 ps          48.3 ps
+power at SS, workload                       212.6 mW         219.8 mW         221.3 mW
+static IR drop, VDD and VSS                 1.56%, 1.50%     1.62%, 1.55%     1.63%, worst
+ECO before repair: setup, hold              -17.5, -16.6 ps  +38.9, -10.9 ps  -28.7, -14.7 ps
+slew buffers by the extraction              3                1                1
+flat timing: setup at SS, hold at FF        +25.8, +4.4 ps   +31.2, +1.8 ps   +30.6, +6.3 ps
+==========================================  ===============  ===============  ===============
 
 The top's worst setup path in both revisions is a scan link from the
 south edge into engine 3. The top's worst hold path at FF lies between
 its own registers in both. The final revision's cells of all levels, as
-sign-off counts them, are 44% above the base's; most of the growth is in
-the four partitions, whose placed cells grow from 19,412 to 26,652 each
-(table above).
+sign-off counts them, were 44% above the base's in release 1.0; most of
+the growth is in the four partitions, whose placed cells grow from 19,412
+to 26,652 each (table above). In release 1.1 the decode-first partition
+places 22,680 cells, and all levels count 86,962, 13% above the base.
 
 8. Verification
 ===============

@@ -275,40 +275,118 @@ As for release 1.0 (section 2.4), and the following:
 4. Final revision, 1.1
 ======================
 
-Release 1.1 builds the final partition in the decode-first form with
-SLVT cells on its stage path (``doc/final_revision.rst`` section 3.3, run
-ar-3) and the final top's ECO with a hold margin of 14 ps. Run ms-8
-(``runs/ms-8.rst``) judged it with ``make release NUM_CORES=6
-SIGNOFF_FLAGS=--record`` in a clean checkout of commit b64646e, whose
-layout inputs are those of 8c8b22b, in 4 h 57 min on 12 cores.
+4.1 What is released
+--------------------
+
+Release 1.1 is the final revision with its partition built in the
+decode-first form with SLVT cells on its stage path (``doc/final_revision.rst``
+section 3.3, run ar-3), which starts at 53.2% utilization by the measure
+of final revision section 7.3, within the 54% +- 1.5 of the statement of
+work, and the final top's ECO with a hold margin of 14 ps. The base is
+unchanged from release 1.0.1.
+
+4.2 Commit
+----------
+
+The release is tagged ``1.1``. The tagged commit differs from commit
+3603147, at which run ms-9 ran its checks, in documents and run records
+only. Commit 3603147 differs from b64646e, the commit of run ms-8, in
+the flat-timing check (``flow/scripts/flat_timing.tcl``,
+``flat_summary.py``), its tests and specification section 5.6, and from
+8c8b22b, the commit of the partition's stage form, in none of the layout
+stages' inputs.
+
+4.3 Runs
+--------
+
+Run ms-8 (``runs/ms-8.rst``) judged release 1.1 with ``make release
+NUM_CORES=6 SIGNOFF_FLAGS=--record`` from a clean checkout of b64646e. Both
+final levels gave SIGNOFF PASS, but flat timing failed its agreement
+check: hold into the partitions at SS read 119.8 ps flat and 85.7 ps on
+the views. On the views, a path launched inside a partition starts at
+the view's clock pin, so the group taken through the partitions' input
+pins also held the paths out of them; the fix leaves the clock pins out
+of that group (specification section 5.6).
+
+Run ms-9 (``runs/ms-9.rst``) then ran ``make signoff REVISION=final
+NUM_CORES=6 SIGNOFF_FLAGS=--record`` from a clean clone, with ``build/``
+on an empty folder, in 4 h 9 min on 12 cores. The clone was of bdea760
+and was fast-forwarded to 3603147 while the final top's ECO ran, before
+either level's ``signoff run`` or own checks started; no stage input
+changed, and the steps from then on ran at 3603147. Every step ended with exit status 0, and so did
+the command (read from its log; ``runs/ms-9.rst`` section 3).
 
 ======================  =========================================================
-Level                   Verdict of ``signoff run`` in ms-8
+Level                   Verdict of ``signoff run`` in ms-9
 ======================  =========================================================
 ``tree_engine``         SIGNOFF PASS, 28 items; setup +47.8 ps at SS, hold
                         +6.3 ps at FF; frozen unchanged; start 53.2%, SLVT 28.5%
 ``flow_classifier``     SIGNOFF PASS, 29 items; setup +27.5 ps at SS, hold
-                        +7.7 ps at FF; frozen unchanged
+                        +7.7 ps at FF (+11.1 ps at SS); frozen unchanged
 ======================  =========================================================
 
-The base repeated ms-7's figures at both levels with every own check
-passing. Of the final revision's own checks, the partition's targets,
-scan shift, clock reports and four-state run passed, and the top's scan
-shift, targets and clock reports passed. Flat timing failed its
-agreement check: every slack is positive, but the hold slack of the
-paths into the partitions at SS reads 119.8 ps flat and 85.7 ps through
-the partition's views, 34.1 ps apart, beyond the check's margin. ``make
-release`` therefore ended with ``final exit 2``.
+The partition's targets, scan shift (3 chains), clock reports and
+four-state run passed, and so did the top's targets, scan shift (9
+chains), clock reports and flat timing (setup +30.6 ps at SS, hold
++6.3 ps at FF, flat and views within 13.9 ps in every compared group).
+The figures equal those of ms-8 at both levels.
 
-Release 1.1 is not tagged. Open:
+The base's routed levels, built in the same run, repeated ms-7's ECO
+lines, and its flat timing with the fixed grouping passed on them.
 
-* Flat timing's agreement of ``into_partitions`` hold at SS in the final
-  revision (+34.1 ps, views pessimistic); cause not traced.
-* ``make handoff`` of both revisions and the model and SDC checks were
-  not run on ms-8's build.
+In the same checkout and build, the commands below were run; the base's
+ended with exit status 0, the final revision's at its model check with
+exit status 2. For the base, sign-off's power check was first run alone at
+both levels (``--only power``), since the run had not signed off the
+base and ``make handoff`` reads the workload's activity from its sign-off
+folder::
+
+   make handoff HANDOFF_RUN=ms-9 NUM_CORES=3 && make handoff-model-check && make handoff-sdc-check
+   make handoff REVISION=final HANDOFF_RUN=ms-9 NUM_CORES=3 && make handoff-model-check REVISION=final \
+     && make handoff-sdc-check REVISION=final
+
+The base's hand-off repeated release 1.0.1's checks: its model check's
+largest judged differences are +22.0 ps at SS, +14.2 ps at TT and +9.8 ps
+at FF, all at ``scan_in[2]`` hold, and its standalone SDCs passed their
+check at both levels and modes. The final revision's views were built,
+but its model check failed at SS (``runs/ms-9.rst`` section 6):
+
+========  ==========================================  ========
+Corner    Largest judged difference, final top        Result
+========  ==========================================  ========
+SS        -25.8 ps, ``ring_in_data[5]`` setup, and    FAIL
+          +25.8 ps, ``scan_in[3]`` hold
+TT        +16.8 ps, ``ring_in_data[5]`` hold          PASS
+FF        +12.2 ps, ``ring_in_data[5]`` hold          PASS
+========  ==========================================  ========
+
+The final revision's SDC check, run alone after the model check stopped
+the chain, passed at both levels and modes: every figure equal to the
+project's SDC read with both corners, and at most 3.93 ps from sign-off's
+one-corner reading (the top's ``shift`` mode at FF).
+
+4.4 Open at the release
+-----------------------
+
+As for release 1.0.1 (section 3.4), and the following:
+
+* The final top's Liberty view misses the model check's 25 ps at SS by
+  0.8 ps at two ports: it reads ``scan_in[3]``'s hold 25.8 ps better and
+  ``ring_in_data[5]``'s setup 25.8 ps worse than the routed top. Chip
+  integration should allow 26 ps at these ports at SS until the view is
+  rebuilt; the cause was not traced (run ho-1 found the wrapper's lumped
+  load at such ports).
+* The final revision's bench takes 45 to 77 s against the guideline of
+  40 s, set by its ring frames.
 * The findings of design review FR-19 on the decode-first stage with
-  SLVT cells (leakage, dummy clock loads, hold cells) stand as listed in
-  ``doc/design_review.rst``.
+  SLVT cells stand as listed in ``doc/design_review.rst``: the standard
+  cells leak about 2.6 times as much at SS, the tree builder hangs SLVT
+  dummy loads on leaf nets, and the top's ECO hold margin of 14 ps takes
+  309 endpoints into hold repair without a setup margin on that repair.
+* Rows of final revision section 7.5 marked "not read" were not read in
+  ms-9.
+* ms-9's exit status was read from its log and step times, not captured
+  (``runs/ms-9.rst`` section 3).
 
 5. Judging a release
 ====================

@@ -158,3 +158,8 @@ above the base's +4.4 ps. ``make release`` did not end with exit status
 0, because flat timing of the final revision failed its agreement check,
 so release 1.1 is not tagged. ``make handoff`` of both revisions was not
 run on this build.
+
+The cause of the flat-timing miss was traced and the check fixed in run
+ms-9 (``runs/ms-9.rst`` section 2): on the views, the group of paths into
+the partitions also held the paths out of them, which start at the
+view's clock pin.

@@ -56,3 +56,4 @@ ar-3,tree_engine,398e3ba,global route,0.038,,0.006,0,,9229,"attempt 3, taken: de
 ho-1,flow_classifier,3800564,handoff,,,,,,,"top's LEF and Liberty at SS, TT and FF of both revisions from the routed databases of ms-7/ms-7f (after ECO); make handoff-model-check against the routed top, 25 ps: base +22.0 SS (scan_in[2] hold), +14.2 TT, +9.8 FF; final +16.5 SS (ring_in_data[5] hold), +12.4 TT, +9.0 FF; output checks on the other arrival shown, not judged (up to 203.1 ps, ring_in_ready hold at SS, final); fails on a view with desc_valid setup +40 ps (-38.8 ps); measured power 3.5% (base) and 5.4% (final) under sign-off at SS, cause not found"
 ho-2,flow_classifier,8bc3abb,handoff,,,,,,,"make handoff-sdc and handoff-sdc-check of both revisions on the routed databases of ms-7 and ms-7f: the standalone SDCs of both levels and modes, read by a bare sta with netlist, Liberty and SPEF, give every port group's, the register paths' and the whole level's setup and hold slack at SS and FF equal to the project SDC read with both corners (0.000 ps at 0.001 ps); against sign-off's one-corner reading they differ only by the reference register's shift, at most 6.29 ps (final top, shift, FF hold at the descriptor inputs); the check fails on one input delay raised by 0.5 ps and on a misnamed register"
 ms-8,flow_classifier,b64646e,signoff,0.027,,0.008,,0,,"make release NUM_CORES=6 from a clean checkout, 17,818 s on 12 cores: base as ms-7, exit 0; final partition decode-first with SLVT SIGNOFF PASS (start 53.2%, SLVT 28.5%, setup +47.8 ps, hold +6.3 ps), final top SIGNOFF PASS (setup +27.5 ps, hold +7.7 ps at FF); flat timing of the final revision FAIL on agreement (into_partitions hold at SS flat 119.8 ps, views 85.7 ps, +34.1 ps beyond the margin), so the final exit 2; 1.1 not tagged"
+ms-9,flow_classifier,3603147,signoff,0.027,,0.008,,0,,"make signoff REVISION=final NUM_CORES=6 SIGNOFF_FLAGS=--record from a clean clone (bdea760, fast-forwarded to 3603147 during the top's ECO, no stage input changed), about 14,900 s on 12 cores, every step exit 0: partition SIGNOFF PASS (start 53.2%, SLVT 28.5%, setup +47.8 ps, hold +6.3 ps), top SIGNOFF PASS (setup +27.5 ps, hold +7.7 ps at FF), figures equal to ms-8; flat timing PASS with the partitions' clock pins out of the group into them (hold into the partitions at SS flat 119.8 ps, views 125.0 ps; every compared group within 13.9 ps); make handoff with model and SDC checks of both revisions on this build exit 0; release 1.1"

@@ -14,8 +14,8 @@ SEC-DED code in the base's outlines, pins and macros.
 
 <img src="doc/images/flow_classifier_final_routed.png" width="360" alt="flow_classifier, final revision, routed">
 
-The final revision's top after its ECO (run ms-7f): the four partitions in
-the east, the record SRAMs in two columns in the west.
+The final revision's top of release 1.0 after its ECO (run ms-7f): the
+four partitions in the east, the record SRAMs in two columns in the west.
 
 ## Status
 
@@ -24,40 +24,45 @@ the east, the record SRAMs in two columns in the west.
 | `base-1.0` | base, parity node words | tag `base-1.0` | `make signoff`, runs ms-4 and ms-7 | SIGNOFF PASS at both levels, every own check passes | one-period ring reset |
 | `1.0` | final, SEC-DED node words | tag `1.0` | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
 | `1.0.1` | both, hand-off of 1.0 | tag `1.0.1` (4e41845) | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
-| `1.1` | final, area recovered | not tagged; judged at b64646e | `make release`, run ms-8 | SIGNOFF PASS at both levels (partition start 53.2%, top hold +7.7 ps at FF); own checks pass but flat timing's agreement | flat and views differ by 34.1 ps on hold into the partitions at SS |
+| `1.1` | final, area recovered | tag `1.1` | `make signoff REVISION=final`, run ms-9 (checks at 3603147); `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
-at 53.1% and met the stage path at global route with 37.8 ps (run ar-3).
+at 53.2%, within the 54% +- 1.5 of the statement of work, and signs off
+with setup +47.8 ps (run ms-9). Run ms-8 had failed only flat timing's
+agreement check, whose group of paths into the partitions also held the
+paths out of them on the views; the check now leaves the partitions'
+clock pins out of that group (specification section 5.6).
 The release record is `doc/release.rst`, which also lists the checks that
 sign-off reports as not applicable and the history of closed items.
 
 ## Targets and results
 
-Figures are from runs ms-7 (base) and ms-7f (final revision 1.0), whole
-`make signoff` runs from clean checkouts of tag `1.0` on 6 threads, unless
-another run is named. Sign-off figures are extracted and judged by
-`signoff`.
+Figures are from run ms-7 (base), a whole `make signoff` from a clean
+checkout of tag `1.0`, and run ms-9 (final revision, release 1.1), a whole
+`make signoff REVISION=final` from a clean checkout (`runs/ms-9.rst`),
+both on 6 threads, unless another run is named. Sign-off figures are
+extracted and judged by `signoff`.
 
 | Target | Specified | Base | Final revision |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS | setup +12.1 ps, stage path +165.0 ps (te-f2) | setup +37.6 ps |
-| core clock, top | 1.0 GHz at SS | setup +22.3 ps | setup +28.8 ps |
-| hold | 0 ps at SS and FF | partition +6.1 ps, top +4.4 ps at FF | partition +4.8 ps, top +1.8 ps at FF |
-| flat timing | both levels | setup +25.8 ps, hold +4.4 ps at FF | setup +31.2 ps, hold +1.8 ps at FF |
+| core clock, partition | 1.0 GHz at SS | setup +12.1 ps, stage path +165.0 ps (te-f2) | setup +47.8 ps |
+| core clock, top | 1.0 GHz at SS | setup +22.3 ps | setup +27.5 ps |
+| hold | 0 ps at SS and FF | partition +6.1 ps, top +4.4 ps at FF | partition +6.3 ps, top +7.7 ps at FF |
+| flat timing | both levels | setup +25.8 ps, hold +4.4 ps at FF | setup +30.6 ps, hold +6.3 ps at FF |
 | trigger latency | at most 34 cycles at depth 16 | 33 | 33 |
 | throughput | 500 verdicts per 1,000 cycles | 500 | 500 |
-| partition start utilization | 54% +- 1.5 for the final revision | 51.2% | 57.1%, a miss in 1.0; 53.2% in ms-8 |
+| partition start utilization | 54% +- 1.5 for the final revision | 51.2% | 53.2% (57.1% in 1.0) |
 | channels between partitions | at most 12 um | 10.24 to 10.29 um | unchanged |
-| SLVT share | at most 35% | 0% | 0% in 1.0; 28.5% in ms-8 |
-| static IR drop | 1% partition, 2% top | 0.37% and 0.40%; 1.56% and 1.50% | 1.62% and 1.55% at the top |
-| power at SS, workload | none | 212.6 mW | 219.8 mW |
+| SLVT share | at most 35% | 0% | 28.5% in the partition, 0% at the top |
+| static IR drop | 1% partition, 2% top | 0.37% and 0.40%; 1.56% and 1.50% | worst supply 0.41% and 1.63% |
+| power at SS, workload | none | 212.6 mW | 221.3 mW |
 | full scan | every flop | 3 + 9 chains shift through | 3 + 9 chains shift through |
-| coverage | 90% of lines and branches | 99.3% and 99.1%, 97.3% and 95.9% | passes |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; 26 of 30, 19 of 20 | 27 of 30, 18 of 20; 27 of 30, 19 of 20 |
+| coverage | 90% of lines and branches | 99.3% and 99.1%, 97.3% and 95.9% | 100% and 100%, 97.3% and 96.0% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; 26 of 30, 19 of 20 | 27 of 30, 18 of 20; 26 of 30, 19 of 20 |
 | single-bit errors | corrected, verdict unchanged | none | every position, 0 changed verdicts |
 | double-bit errors | verdict unknown, counted | none | 71 cases and an 80-vector burst, all unknown and counted |
-| bench time | 40 s | 27.9 s | 45 to 77 s, a miss |
+| bench time | 40 s | 27.9 s | 47.0 s at the top, a miss (45 to 77 s over earlier runs) |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
@@ -73,9 +78,8 @@ The test command, which CI runs, is `make ci`. It runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the partition, the final revision's bench and
 saturation run, `signoff run --early` at both levels and the partition's
-flow through placement with its floorplan and scan check. It took 1,347 s
-from a clean clone of b64646e with an empty HOME, on 3 threads beside a
-release run.
+flow through placement with its floorplan and scan check. It took 944 s
+from a clean clone of 3603147 with an empty HOME, on 3 threads.
 
 | Command | Result |
 |---|---|
@@ -89,19 +93,21 @@ Other targets are listed and explained in the `Makefile`.
 
 ## Open
 
-- Release 1.1 (run ms-8, `runs/ms-8.rst`): both final levels give
-  SIGNOFF PASS and the partition starts at 53.2%, so `signoff/pending`
-  is empty, but the final revision's flat timing fails its agreement
-  check (hold into the partitions at SS, flat 119.8 ps against views
-  85.7 ps), so `make release` ended with exit status 2 and 1.1 is not
-  tagged. Its hand-off views were not built.
+- The final top's Liberty view of release 1.1 fails `make
+  handoff-model-check REVISION=final` at SS: `scan_in[3]` hold reads
+  25.8 ps better and `ring_in_data[5]` setup 25.8 ps worse than the routed
+  top, against a tolerance of 25 ps (run ms-9). The cause was not traced.
+- Release 1.1 keeps the findings of design review FR-19 on the SLVT
+  cells (leakage at SS about 2.6 times, SLVT dummy clock loads, the top's
+  hold repair without a setup margin), and rows of final revision section
+  7.5 that run ms-9 did not read.
 - The base's ring reset of exactly one `ring_clk` period leaves
   `ring_in_ready` high for a cycle while the stops are in reset (`make
   base-short-ring-reset`, not in CI). The integration notes ask for two
   periods; the final revision fixes it.
 - The final revision's bench takes 45 to 77 s against the guideline of
   40 s, set by its ring frames.
-- The final top's hold at FF is +1.8 ps in release 1.0 (+7.7 ps in ms-8).
+- The final top's hold at FF is +1.8 ps in release 1.0 (+7.7 ps in 1.1).
 - The final top's mutants leave three survivors that cannot change an
   output (`tb/test_plan.rst` section 4), and counter saturation in CI
   starts from deposited values.
