@@ -374,8 +374,10 @@ As for release 1.0.1 (section 3.4), and the following:
   0.8 ps at two ports: it reads ``scan_in[3]``'s hold 25.8 ps better and
   ``ring_in_data[5]``'s setup 25.8 ps worse than the routed top. Chip
   integration should allow 26 ps at these ports at SS until the view is
-  rebuilt; the cause was not traced (run ho-1 found the wrapper's lumped
-  load at such ports).
+  rebuilt. Both port nets carry about 28 fF to their first cells in the
+  final top, against under 0.3 fF in the base's, which fits the lumped
+  load of the check's wrapper (run ho-1); the cause was not traced
+  further (``runs/ms-9.rst`` section 6).
 * The final revision's bench takes 45 to 77 s against the guideline of
   40 s, set by its ring frames.
 * The findings of design review FR-19 on the decode-first stage with

@@ -262,10 +262,16 @@ routed top by more than the check's 25 ps:
 
 The view reads ``scan_in[3]``'s hold at SS 25.8 ps better than the routed
 top, and ``ring_in_data[5]``'s setup 25.8 ps worse; in release 1.0 the
-largest difference was +16.5 ps. These are the ports whose first cells
-sit behind long nets, where run ho-1 found that the wrapper's lumped
-load gives a different edge than the routed net; that this is the cause
-at these two ports was not traced. The miss stays open (section 7).
+largest difference was +16.5 ps. In the routed top's SPEF the two port
+nets carry 28.4 fF (``scan_in[3]``) and 27.0 fF (``ring_in_data[5]``),
+against 0.28 and 0.25 fF in the base's top of this run, whose input
+buffers sit at the pins; ``scan_in[2]``, the base's largest difference
+in run ho-1, carries 21.7 fF. This fits run ho-1's finding that the
+wrapper drives a port's load as one lumped capacitance, so that the
+edge at the first cell differs from the one through the routed net, and
+the difference grows with the net. It was not traced further, nor why
+the final top's input buffers of these ports lie away from their pins.
+The miss stays open (section 7).
 
 7. Result
 =========
