@@ -41,15 +41,25 @@ REVISION_ORFS   = VERILOG_FILES='$(abspath $(filter %/clingfish_pkg.sv,$(RTL)) \
 PARTITION_PLACE = flow/scripts/scan_inputs.tcl
 FINAL_PARTITION = SETUP_SLACK_MARGIN=40 POST_DETAIL_PLACE_TCL=$(CURDIR)/$(PARTITION_PLACE) \
                   ASAP7_USE_VT='LVT RVT SLVT'
-# The top's ECO repairs hold with 14 ps in hand, against 8 ps in the base
+# The top's ECO repairs hold with 14 ps in hand, against 8 ps in the base,
+# and keeps 25 ps of setup on the paths that it delays (eco_final.tcl)
 ECO_TOP         = ECO_HOLD_MARGIN=14
 REVISION_STAMP  = $(subst $(CURDIR)/,,$(FINAL_PARTITION) $(ECO_TOP))
+# Each port of the top meets one buffer at its pin, placed after the
+# stitch and locked (place_ports.tcl). These scripts join the top's own
+# stamps and not REVISION_STAMP, which the partition's stamps hash too.
+TOP_PLACE       = flow/flow_classifier/place_ports.tcl
+TOP_ECO         = flow/flow_classifier/eco_final.tcl
+TOP_ECO_INPUTS  = flow/flow_classifier/eco.tcl
+TOP_CHECKS      = flow_classifier-ports
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
-                  SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt $(ECO_TOP)
+                  SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt $(ECO_TOP) \
+                  POST_DETAIL_PLACE_TCL=$(CURDIR)/$(TOP_PLACE)
 else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
 PIN_SCRIPTS     = flow/$(1)/pins.tcl
+TOP_ECO         = flow/flow_classifier/eco.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -65,7 +75,8 @@ FLOORPLAN = $(SETUP) flow/scripts/floorplan_post.tcl \
             flow/$(1)/macros.tcl flow/$(1)/pdn.tcl \
             $(wildcard flow/constraints/$(1)_func.sdc)
 PLACE     = $(SETUP) $(call PIN_SCRIPTS,$(1)) flow/scripts/scan_stitch.tcl \
-            $(wildcard flow/$(1)/place_post.tcl) $(if $(filter tree_engine,$(1)),$(PARTITION_PLACE))
+            $(wildcard flow/$(1)/place_post.tcl) $(if $(filter tree_engine,$(1)),$(PARTITION_PLACE)) \
+            $(if $(filter flow_classifier,$(1)),$(TOP_PLACE))
 
 # ORFS for one level, working under build/flow/LEVEL
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -229,12 +240,13 @@ ECO_DIR = $(BUILD)/$(1)/results/asap7/$(1)/eco
 # The top's ECO repairs on sign-off's own extraction of the routed level,
 # run here alone, with the level's final.* links set back to the routed
 # database first. Arguments: level, ECO script, extra ORFS settings, and
-# anything as a fourth to take sign-off's extraction.
+# anything as a fourth to take sign-off's extraction, and files that the
+# script sources as a fifth.
 ECO_PARASITICS = $(BUILD)/$(1)/eco_parasitics
 
 define ECO_STAGE
 $(call STAMP,$(1),eco,$(call SETUP,$(1)) flow/scripts/set_rc.tcl $(2) flow/scripts/eco_route.tcl \
-  flow/scripts/hold_cells.tcl flow/scripts/final_pre.tcl,$(BUILD)/$(1)/stamp/final.done)
+  flow/scripts/hold_cells.tcl flow/scripts/final_pre.tcl $(5),$(BUILD)/$(1)/stamp/final.done)
 
 $(BUILD)/$(1)/stamp/eco.done: $(BUILD)/$(1)/stamp/eco.hash
 	rm -f $(call ECO_DIR,$(1))/6_1_fill.odb $(call ECO_DIR,$(1))/6_1_fill.sdc
@@ -255,7 +267,7 @@ $(1)-eco: $(BUILD)/$(1)/stamp/eco.done
 endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
-$(eval $(call ECO_STAGE,flow_classifier,flow/flow_classifier/eco.tcl,ENGINE_VIEWS=$(ENGINE_VIEWS),signoff))
+$(eval $(call ECO_STAGE,flow_classifier,$(TOP_ECO),ENGINE_VIEWS=$(ENGINE_VIEWS),signoff,$(TOP_ECO_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Views of the partition
@@ -407,6 +419,19 @@ flow_classifier-scan: $(BUILD)/flow_classifier/stamp/final.done
 	  --chains $(BUILD)/flow_classifier/scan_chains.txt --top flow_classifier \
 	  --work build/scan$(SIGNOFF_SUFFIX)/flow_classifier
 
+# Each port of the final top meets one buffer beside its pin, and its
+# net's load from the routed top's extraction stays small (PORT_SPEF names
+# another, such as sign-off's). Reserved descriptor bits are left unread.
+PORT_SPEF ?= $(BUILD)/flow_classifier/final.spef
+.PHONY: flow_classifier-ports
+flow_classifier-ports: $(BUILD)/flow_classifier/stamp/final.done
+	CHECK_ODB=$(BUILD)/flow_classifier/final.odb CHECK_OUT=$(BUILD)/flow_classifier/port_cells.list \
+	  openroad -no_init -exit -threads 1 flow/checks/port_cells.tcl > $(BUILD)/flow_classifier/port_cells.log 2>&1
+	python3 flow/checks/port_cells.py $(BUILD)/flow_classifier/port_cells.list $(PORT_SPEF) \
+	  --unread 'desc_data\[1[01][0-9]\]' --max-distance 5 --max-cap 2 \
+	  > $(BUILD)/flow_classifier/port_cells.txt; \
+	  status=$$?; tail -2 $(BUILD)/flow_classifier/port_cells.txt; exit $$status
+
 # Outline, utilization, channels, macros, pins, layers, chains and Vt
 # share of the routed databases
 .PHONY: tree_engine-targets flow_classifier-targets
@@ -553,7 +578,7 @@ signoff:
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); $(BASE_DONE) \
-	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing,flow_classifier own checks); } \
+	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing $(TOP_CHECKS),flow_classifier own checks); } \
 	   > $(SIGNOFF_OUT)/flow_classifier_checks$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(BASE_WAIT) signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 wait

@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------
+# eco_final.tcl    Top ECO of the final revision
+# ----------------------------------------------------------------------
+
+# Hold repair margins
+# Hold repair aims 14 ps above zero (ECO_HOLD_MARGIN in the Makefile),
+# because sign-off read the top's hold at FF 6 ps below the ECO's own
+# figure in run ms-9 (+7.7 ps against +14.1 ps). Each of its delay cells
+# may spend a path's setup slack, which sign-off read 19.4 ps below the
+# ECO's figure in the same run (+27.5 ps against +46.9 ps at SS). Hold
+# repair therefore leaves every path that it delays at least 25 ps of
+# setup by the ECO's reading.
+set ::hold_setup_margin 25
+
+# base-1.0's ECO script stays as released, so the margin joins its hold
+# repair here
+rename repair_timing repair_timing_without_margin
+proc repair_timing { args } {
+  if { "-hold" in $args } {
+    lappend args -setup_margin $::hold_setup_margin
+    puts "eco: hold repair keeps $::hold_setup_margin ps of setup"
+  }
+  repair_timing_without_margin {*}$args
+}
+
+source [file join $::env(PROJECT_ROOT) flow flow_classifier eco.tcl]
