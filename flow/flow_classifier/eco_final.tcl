@@ -12,15 +12,23 @@
 # setup by the ECO's reading.
 set ::hold_setup_margin 25
 
-# base-1.0's ECO script stays as released, so the margin joins its hold
-# repair here
-rename repair_timing repair_timing_without_margin
+# Setup repair removes no buffer. The port cells stand at their pins with
+# routed port nets that the ECO may not touch, and in run ms-10 the setup
+# repair on the descriptor inputs' paths removed five buffers, after which
+# global route found no wire to a pin (GRT-0703).
+#
+# base-1.0's ECO script stays as released, so both settings join its
+# repair here.
+rename repair_timing repair_timing_of_base
 proc repair_timing { args } {
   if { "-hold" in $args } {
     lappend args -setup_margin $::hold_setup_margin
     puts "eco: hold repair keeps $::hold_setup_margin ps of setup"
+  } elseif { "-setup" in $args } {
+    lappend args -skip_buffer_removal
+    puts "eco: setup repair removes no buffer"
   }
-  repair_timing_without_margin {*}$args
+  repair_timing_of_base {*}$args
 }
 
 source [file join $::env(PROJECT_ROOT) flow flow_classifier eco.tcl]
