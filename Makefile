@@ -50,8 +50,15 @@ else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
 PIN_SCRIPTS     = flow/$(1)/pins.tcl
+# The base's ring-reset ECO (base-1.1) on the base's routed top. Its
+# levels are the base's, and its top is the ECO's, from flow/base_eco.mk.
+else ifeq ($(REVISION),base_eco)
+BUILD     := $(CURDIR)/build/flow_base_eco
+RTL       := $(sort $(wildcard rtl/*.sv))
+PIN_SCRIPTS     = flow/$(1)/pins.tcl
+SIGNOFF_SUFFIX := _base_eco
 else
-$(error REVISION is base or final, not $(REVISION))
+$(error REVISION is base, final or base_eco, not $(REVISION))
 endif
 PIN_PLACES = flow/$(1)/pin_places.txt
 
@@ -159,7 +166,9 @@ endef
 
 # The top's floorplan also follows the partition's abstract
 $(eval $(call LEVEL,tree_engine,))
+ifneq ($(REVISION),base_eco)
 $(eval $(call LEVEL,flow_classifier,$(BUILD)/tree_engine/stamp/abstract.hash))
+endif
 
 # ----------------------------------------------------------------------
 # Clock tree, routing and GDS of each level
@@ -213,7 +222,9 @@ $(eval $(call BACKEND,tree_engine,,))
 TOP_REPAIR = POST_CTS_TCL=$(CURDIR)/flow/flow_classifier/cts_post.tcl \
              PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/flow_classifier/route_pre.tcl
 TOP_HOOKS  = $(addprefix flow/flow_classifier/,clock_tree.tcl cts_post.tcl repair_cap.tcl route_pre.tcl)
+ifneq ($(REVISION),base_eco)
 $(eval $(call BACKEND,flow_classifier,ENGINE_VIEWS=$(ENGINE_VIEWS) $(TOP_REPAIR),$(BUILD)/tree_engine/stamp/views.done $(TOP_HOOKS)))
+endif
 
 # ----------------------------------------------------------------------
 # ECO on a routed level
@@ -255,7 +266,9 @@ $(1)-eco: $(BUILD)/$(1)/stamp/eco.done
 endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
+ifneq ($(REVISION),base_eco)
 $(eval $(call ECO_STAGE,flow_classifier,flow/flow_classifier/eco.tcl,ENGINE_VIEWS=$(ENGINE_VIEWS),signoff))
+endif
 
 # ----------------------------------------------------------------------
 # Views of the partition
@@ -441,6 +454,7 @@ images: $(BUILD)/tree_engine/stamp/final.done $(BUILD)/flow_classifier/stamp/fin
 # ----------------------------------------------------------------------
 
 include flow/handoff.mk
+include flow/base_eco.mk
 
 # ----------------------------------------------------------------------
 # Counter saturation of the final revision
@@ -542,6 +556,7 @@ BASE_WAIT    = $(if $(filter final,$(REVISION)),waited=0; \
 BASE_DONE    = $(if $(filter base,$(REVISION)),mkdir -p $(dir $(BASE_STATUS)); echo "exit $$status" > $(BASE_STATUS);)
 
 .PHONY: signoff
+ifneq ($(REVISION),base_eco)
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(TIMES)
@@ -558,6 +573,7 @@ signoff:
 	 $(call TIMED,$(BASE_WAIT) signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 wait
 	! grep -q "exit [1-9]" $(TIMES)
+endif
 
 # Both revisions from a clean checkout, side by side, with the final
 # revision's sign-off waiting for the base's routed levels. Each revision
