@@ -66,7 +66,7 @@ ECO_SOURCE = $(BASE_TOP)/results/asap7/flow_classifier/eco
 ECO_RESULT = $(BUILD)/flow_classifier/results/asap7/flow_classifier/eco
 ECO_ORFS   = $(call ORFS,flow_classifier) ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_VARIANT=eco
 
-$(eval $(call STAMP,flow_classifier,eco,flow/base_eco/eco.tcl flow/base_eco/eco_timing.tcl \
+$(eval $(call STAMP,flow_classifier,eco,flow/base_eco/eco.tcl \
   flow/scripts/final_pre.tcl $(BASE_TOP)/stamp/eco.done,$(BUILD)/flow_classifier/stamp/synth.done))
 
 $(BUILD)/flow_classifier/stamp/eco.done: $(BUILD)/flow_classifier/stamp/eco.hash
@@ -76,8 +76,6 @@ $(BUILD)/flow_classifier/stamp/eco.done: $(BUILD)/flow_classifier/stamp/eco.hash
 	$(ECO_ORFS) PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	$(ECO_ORFS) do-gds
 	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
-	$(foreach corner,slow fast,$(ECO_ORFS) CORNERS=$(corner) \
-	  RUN_SCRIPT=$(CURDIR)/flow/base_eco/eco_timing.tcl RUN_LOG_NAME_STEM=6_8_eco_timing_$(corner) run &&) true
 	$(foreach view,odb gds v spef,ln -sf results/asap7/flow_classifier/eco/6_final.$(view) \
 	  $(BUILD)/flow_classifier/final.$(view) &&) true
 	ln -sf $(BASE_TOP)/scan_chains.txt $(BUILD)/flow_classifier/scan_chains.txt
@@ -91,6 +89,14 @@ $(BUILD)/flow_classifier/stamp/final.done: $(BUILD)/flow_classifier/stamp/eco.do
 .PHONY: flow_classifier-eco flow_classifier-final
 flow_classifier-eco:   $(BUILD)/flow_classifier/stamp/eco.done
 flow_classifier-final: $(BUILD)/flow_classifier/stamp/final.done
+
+# The new path from ring_reset_n to the port and to ring_pin_ready, by the
+# final report's extraction, setup at SS and hold at FF
+.PHONY: base_eco-timing
+base_eco-timing: $(BUILD)/flow_classifier/stamp/eco.done
+	$(foreach corner,slow fast,$(ECO_ORFS) CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/base_eco/eco_timing.tcl RUN_LOG_NAME_STEM=6_8_eco_timing_$(corner) run &&) true
+	grep -h "^eco_timing: [a-z]*:" $(BUILD)/flow_classifier/logs/asap7/flow_classifier/eco/6_8_eco_timing_*.log
 
 # ----------------------------------------------------------------------
 # One-period ring reset on either top file
@@ -147,7 +153,7 @@ signoff:
 	   > $(SIGNOFF_OUT)/tree_engine_base_eco.log 2>&1 & engine=$$!; \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); \
 	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing \
-	     four-state base_eco-ring-reset,flow_classifier own checks); } \
+	     four-state base_eco-ring-reset base_eco-timing,flow_classifier own checks); } \
 	   > $(SIGNOFF_OUT)/flow_classifier_checks_base_eco.log 2>&1 & \
 	 wait $$engine; \
 	 $(call TIMED,signoff run signoff/flow_classifier_base_eco.toml $(SIGNOFF_FLAGS) \

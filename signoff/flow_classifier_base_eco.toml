@@ -21,32 +21,29 @@ gds   = "build/flow_base_eco/flow_classifier/final.gds"
 # Base-1.0's routed top
 # ----------------------------------------------------------------------
 
-# The NOR2 that drove ring_in_ready is replaced by a NOR3 in its place,
-# which is 0.27 um wider and takes the DECAPx4 fill cell to its east. The
-# new input comes from ring_reset_n through a buffer beside the register,
-# placed in a DECAPx6 fill cell. The rest of both fill cells is filled
-# again.
+# The NOR2 that drove ring_in_ready is the one start cell that the ECO
+# removes. Its NOR3 and the buffer on the ring_reset_n branch are new and
+# take the place of fill cells, which the check does not count.
 [frozen]
 start  = "build/flow/flow_classifier/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_12404_", "eco_ring_in_ready", "eco_ring_reset_buffer", "FILLER_166_1043", "FILLER_555_998", "ECO_FILL_*"]
-reason = "the ring-reset ECO (eco/ring_in_ready.patch) replaces the NOR2 that drives ring_in_ready by a NOR3 that also takes ring_reset_n, through a buffer beside that register; both new cells take the place of fill cells, whose remainder is filled again"
+except = ["_12404_"]
+reason = "the ring-reset ECO (eco/ring_in_ready.patch) replaces the NOR2 _12404_ that drives ring_in_ready by the NOR3 eco_ring_in_ready, which also takes ring_reset_n through the buffer eco_ring_reset_buffer"
 
 # ----------------------------------------------------------------------
 # Size of the ECO
 # ----------------------------------------------------------------------
 
-# Two cells added and one removed, two fill cells taken and their
-# remainders of 0.27 and 0.486 um filled again by two and three cells,
-# and five nets routed again: the three inputs of the NOR3, its output
-# and the new branch from the buffer
+# Two cells added (the NOR3 and the buffer), one removed (the NOR2), and
+# five nets routed again: the NOR3's three inputs, its output and the new
+# branch from the buffer
 [[goal]]
 figure = "cells_added"
-max    = 7
+max    = 2
 
 [[goal]]
 figure = "cells_removed"
-max    = 3
+max    = 1
 
 [[goal]]
 figure = "cells_resized"
