@@ -148,11 +148,12 @@ it once, one period of its own clock. Both clocks must run while a reset
 is low and when it ends, because the resets are sampled by synchronizing
 registers and carried between the domains by a handshake that needs both.
 
-The base revision has one exception. Its ring reset must stay low for at
+Release base-1.0 has one exception. Its ring reset must stay low for at
 least two ``ring_clk`` periods, because a reset of exactly one period
 lets ``ring_in_ready`` rise for one cycle while the stops are in reset,
-and a byte taken then shifts every later frame by one byte. The final
-revision meets the one-period rule (final revision section 7.2).
+and a byte taken then shifts every later frame by one byte. Base-1.1
+(section 11) and the final revision meet the one-period rule (final
+revision section 7.2).
 
 The sequence after power-up is listed below.
 
@@ -466,8 +467,8 @@ differences below (final revision section 7.2, interface section 10).
   place of ``PARITY_ERRORS``, and ``NODE_CORRECTED`` at 0x0013 is new. An
   error stays in the node memory until the host writes the word again
   (final revision section 6.2).
-* The final revision meets the one-period ring reset of section 5; the
-  base needs two periods.
+* The final revision meets the one-period ring reset of section 5, as
+  base-1.1 does; base-1.0 needs two periods.
 * The final partition's scan stitch puts a buffer behind each
   ``scan_in`` pin. The chains, their order and their lengths at the ports
   are as in the base.
@@ -481,3 +482,27 @@ Latency, rate, port timing and the reset sequence are as in the base.
 The figures that moved between the revisions (cells, area, utilization,
 timing, insertion, hold cells, power and IR drop) are listed in final
 revision section 7.5, each with its run.
+
+11. Base-1.1
+============
+
+Base-1.1 is base-1.0's routed top with one functional ECO (run eco-b1),
+made on its database with the partitions unchanged. The die, ports,
+pins, pin order, supply pins, bumps, clock tree, macros, scan chains,
+modes and port budgets are those of base-1.0, and the ``[frozen]`` check
+of the ECO's sign-off holds ports, pins, pin order, outline, clock tree
+and placement to base-1.0's routed top. Chip integration sees the
+differences below.
+
+* ``ring_in_ready`` is also low while the distributed ring reset is low,
+  so a ring reset of one ``ring_clk`` period leaves it low until every
+  stop has left reset, as in the final revision. The two-period rule of
+  section 5 no longer applies.
+* ``ring_in_ready`` is driven through a new NOR3 from three ``ring_clk``
+  registers in place of two, through one gate and the existing output
+  buffer, and meets the ring's 4 ns output budget (specification section
+  9.2). The top's Liberty views of base-1.1 carry new clock-to-output
+  values for this port.
+* The top's GDS, netlist, SPEF and Liberty views are those of base-1.1
+  and replace base-1.0's. The partition's views, the top's LEF pins and
+  the standalone SDCs are unchanged.
