@@ -503,6 +503,9 @@ differences below.
   buffer, and meets the ring's 4 ns output budget (specification section
   9.2). The top's Liberty views of base-1.1 carry new clock-to-output
   values for this port.
-* The top's GDS, netlist, SPEF and Liberty views are those of base-1.1
-  and replace base-1.0's. The partition's views, the top's LEF pins and
-  the standalone SDCs are unchanged.
+* The top's GDS, netlist, SPEF, Liberty views and standalone ``func``
+  SDC are those of base-1.1 and replace base-1.0's. The ``func`` SDC
+  names another register of equal clock arrival as the reference of the
+  ``clk`` port budgets, because the extracted mean arrival moved by under
+  1 ps. The top's LEF, its ``shift`` SDC and every view of the partition
+  are as in base-1.0.

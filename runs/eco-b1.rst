@@ -269,7 +269,24 @@ levels, the standalone SDCs of both levels and modes, and the LEF and
 Liberty at SS, TT and FF of both levels. The partition's activity comes
 from its base-1.0 sign-off folder (``flow/base_eco.mk``).
 
-HANDOFF_CHECKS
+``make handoff-model-check REVISION=base_eco`` passed at every corner,
+with the largest judged differences at the same port as base-1.0's
+(run ho-1):
+
+.. code-block:: text
+
+   model_check: slow: 287 port checks, largest difference +22.6 ps at scan_in[2] hold, 0 beyond 25.0 ps
+   model_check: typical: 287 port checks, largest difference +14.3 ps at scan_in[2] hold, 0 beyond 25.0 ps
+   model_check: fast: 287 port checks, largest difference +9.7 ps at scan_in[2] hold, 0 beyond 25.0 ps
+
+The output checks on the other arrival, shown and not judged, are
+largest at ``ring_in_ready`` as in base-1.0 (+120.1 ps at SS, against
++103.9 ps). Against the views of run ms-9's base, the top's LEF, its
+``shift`` SDC and the partition's views are equal, the Liberty views
+differ in the insertion and the ``ring_in_ready`` arcs, and the ``func``
+SDC names another register of equal arrival as the ``clk`` reference.
+
+SDC_CHECK
 
 10. Not run and open
 ====================
