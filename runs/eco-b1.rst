@@ -286,7 +286,10 @@ largest at ``ring_in_ready`` as in base-1.0 (+120.1 ps at SS, against
 differ in the insertion and the ``ring_in_ready`` arcs, and the ``func``
 SDC names another register of equal arrival as the ``clk`` reference.
 
-SDC_CHECK
+``make handoff-sdc-check REVISION=base_eco`` passed at both levels and
+modes: every figure equal to the project's SDC read with SS and FF
+together (0.000 ps), and at most 3.30 ps from sign-off's one-corner
+reading (the top's ``shift`` mode at FF), as in base-1.0 (run ho-2).
 
 10. Not run and open
 ====================
