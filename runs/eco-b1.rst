@@ -191,7 +191,17 @@ the base's bench with the patched ``ring_reset`` run
 
 .. code-block:: text
 
-   SIGNOFF_RESULT
+   PASS  frozen       7 of 7 items passed, 156 s
+   PASS  slack        36 of 36 items passed, 395 s
+   PASS  equiv        6 of 6 items passed, 522 s
+   PASS  bench        16 of 16 items passed, 528 s
+   PASS  gatesim      24 of 24 items passed, 1523 s
+   PASS  mutants      2 of 2 items passed, 3469 s
+   PASS  drc          3 of 3 items passed, 5083 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS flow_classifier_base_eco: 29 passed; not applicable: lock,
+     antenna, rebuilt, faults, record
 
 The ``[frozen]`` figures against base-1.0's routed top, and the goals set
 for them from the size of the patch before the run, are listed below.
@@ -214,7 +224,24 @@ nets_rerouted     5       5
 The figures of base-1.0's top (run ms-7, as recorded in
 ``runs/signoff.csv``) and of base-1.1 are compared below.
 
-BEFORE_AFTER
+=============================  ==============  ==============
+Figure                         base-1.0        base-1.1
+=============================  ==============  ==============
+setup at SS                    +22.3 ps        +22.7 ps
+hold at FF                     +4.4 ps         +4.4 ps
+router violations, DRC         0, pass         0, pass
+power at SS, workload          212.6 mW        212.6 mW
+placed cells                   12,534          12,535
+cell area                      1,971.8 um2     1,971.9 um2
+synthesized cells              9,968           9,929
+wire length                    159,725 um      159,832 um
+=============================  ==============  ==============
+
+``--record`` wrote the figures to ``runs/signoff.csv`` under
+``flow_classifier_base_eco``. The synthesized netlist is the patched
+RTL's, whose synthesis gave 39 fewer cells overall, and equiv proves the
+ECO's netlist against it. The placed cells of base-1.0 are those of
+base-1.1 less the two added and plus the one removed.
 
 8. Own checks
 =============

@@ -57,3 +57,4 @@ ho-1,flow_classifier,3800564,handoff,,,,,,,"top's LEF and Liberty at SS, TT and 
 ho-2,flow_classifier,8bc3abb,handoff,,,,,,,"make handoff-sdc and handoff-sdc-check of both revisions on the routed databases of ms-7 and ms-7f: the standalone SDCs of both levels and modes, read by a bare sta with netlist, Liberty and SPEF, give every port group's, the register paths' and the whole level's setup and hold slack at SS and FF equal to the project SDC read with both corners (0.000 ps at 0.001 ps); against sign-off's one-corner reading they differ only by the reference register's shift, at most 6.29 ps (final top, shift, FF hold at the descriptor inputs); the check fails on one input delay raised by 0.5 ps and on a misnamed register"
 ms-8,flow_classifier,b64646e,signoff,0.027,,0.008,,0,,"make release NUM_CORES=6 from a clean checkout, 17,818 s on 12 cores: base as ms-7, exit 0; final partition decode-first with SLVT SIGNOFF PASS (start 53.2%, SLVT 28.5%, setup +47.8 ps, hold +6.3 ps), final top SIGNOFF PASS (setup +27.5 ps, hold +7.7 ps at FF); flat timing of the final revision FAIL on agreement (into_partitions hold at SS flat 119.8 ps, views 85.7 ps, +34.1 ps beyond the margin), so the final exit 2; 1.1 not tagged"
 ms-9,flow_classifier,3603147,signoff,0.027,,0.008,,0,,"make signoff REVISION=final NUM_CORES=6 SIGNOFF_FLAGS=--record from a clean clone (bdea760, fast-forwarded to 3603147 during the top's ECO, no stage input changed), about 14,900 s on 12 cores, every step exit 0: partition SIGNOFF PASS (start 53.2%, SLVT 28.5%, setup +47.8 ps, hold +6.3 ps), top SIGNOFF PASS (setup +27.5 ps, hold +7.7 ps at FF), figures equal to ms-8; flat timing PASS with the partitions' clock pins out of the group into them (hold into the partitions at SS flat 119.8 ps, views 125.0 ps; every compared group within 13.9 ps); make handoff with model and SDC checks of both revisions on this build exit 0; release 1.1"
+eco-b1,flow_classifier,f6fd1c5,eco,0.023,,0.004,,0,1971.9,"ring-reset ECO on base-1.0's routed top (base-1.1): NOR3 eco_ring_in_ready in place of NOR2 _12404_ with buffer eco_ring_reset_buffer on the ring_reset_n branch, both in fill cells; 5 nets routed again, router passes of 26 min on 4 threads; SIGNOFF PASS 29 items (frozen 2 added, 1 removed, 0 resized, 0 moved, 5 nets rerouted); new path +5657.0 ps setup at SS, +117.2 ps hold at FF; flat timing, scan, four-state, clocks, targets, hand-off model and SDC checks pass"

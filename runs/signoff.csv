@@ -16,6 +16,23 @@ flow_classifier,setup_slack_ns,0.022316
 flow_classifier,synth_cells,9968
 flow_classifier,timed_endpoints,12414
 flow_classifier,wire_length_um,159725
+flow_classifier_base_eco,bench_tree_depth,16
+flow_classifier_base_eco,bench_trigger_latency_cycles,33
+flow_classifier_base_eco,bench_verdicts_per_1000_cycles,500
+flow_classifier_base_eco,cell_area_um2,1971.93
+flow_classifier_base_eco,core_area_um2,118853
+flow_classifier_base_eco,die_area_um2,119012
+flow_classifier_base_eco,excepted_endpoints,1512
+flow_classifier_base_eco,exceptions,28
+flow_classifier_base_eco,hold_slack_ns,0.004384
+flow_classifier_base_eco,latency_bound_slack_cycles,1
+flow_classifier_base_eco,max_delays_ns,11
+flow_classifier_base_eco,period_ns,1
+flow_classifier_base_eco,power_mw,212.625
+flow_classifier_base_eco,setup_slack_ns,0.022749
+flow_classifier_base_eco,synth_cells,9929
+flow_classifier_base_eco,timed_endpoints,12414
+flow_classifier_base_eco,wire_length_um,159833
 flow_classifier_final,bench_changed_verdicts,0
 flow_classifier_final,bench_double_burst_triggers,80
 flow_classifier_final,bench_double_burst_uncorrectable,80
