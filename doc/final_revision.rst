@@ -703,25 +703,37 @@ inserted after the tree and at global route. The column of release 1.1
 is from run ms-9 (``make signoff REVISION=final`` from a clean checkout,
 ``runs/ms-9.rst``), whose figures equal run ms-8's: its figures are those
 of sign-off's report (``report.json``), whose IR drop is the worst of
-the two supplies; the rows marked "not read" were not read in ms-9.
+the two supplies. Release 1.1.1 keeps that partition, and run ms-10
+signed off the same database with equal figures, from which the four
+rows that ms-9 left unread were taken.
+
+Buffers and ties aside, the cells are sign-off's count of the synthesized
+netlist (``logic_cells``). Utilization is that of sign-off's placement
+check: the standard cells with the tap cells, fill aside, and the macros
+over the core. Clock skew is the spread of the ``clk`` arrivals at the
+partition's registers in sign-off's timing at SS, and hold cells are the
+sum of the ``RSZ-0032`` lines of the tree stage and global route. Each
+definition gives the base's figure again on the base partition that
+ms-9 rebuilt. The project's clock report measures the spread otherwise
+(49.4 ps at SS in ms-9) and is not used for this row.
 
 ==========================================  ===============  ===============  ===============
 Figure                                      Base (ms-4)      Final (ms-4f)    1.1 (ms-9)
 ==========================================  ===============  ===============  ===============
 synthesized cells                           17,245           27,759           19,754
-cells after route, buffers and ties aside   16,941           25,517           not read
+synthesized cells, buffers and ties aside   16,941           25,517           19,403
 placed cells                                19,412           26,652           22,680
 cell area after route                       2,723 um2        3,531 um2        3,117 um2
-utilization in the core after route         53.7%            58.6%            not read
+utilization in the core after route         53.7%            58.6%            56.1%
 wire length                                 103,646 um       133,229 um       112,845 um
 setup slack at SS                           +12.1 ps         +37.6 ps         +47.8 ps
 setup slack at TT                           +140.4 ps        +152.0 ps        +165.2 ps
 hold slack at SS                            +22.8 ps         +26.7 ps         +22.7 ps
 hold slack at FF                            +6.1 ps          +4.8 ps          +6.3 ps
 ``clk`` insertion at SS, TT, FF (mean)      260, 196, 161    255, 194, 160    257, 195, 161
-clock skew at SS                            57.6 ps          38.8 ps          not read
+clock skew at SS                            57.6 ps          38.8 ps          44.6 ps
 clock slew at TT                            24.5 ps          21.2 ps          22.9 ps
-hold cells inserted                         741              492              not read
+hold cells inserted                         741              492              866
 power at SS, workload                       49.75 mW         51.54 mW         51.91 mW
 static IR drop, VDD and VSS                 0.37%, 0.40%     0.35%, 0.37%     0.41%, worst
 ==========================================  ===============  ===============  ===============
@@ -768,6 +780,49 @@ sign-off counts them, were 44% above the base's in release 1.0; most of
 the growth is in the four partitions, whose placed cells grow from 19,412
 to 26,652 each (table above). In release 1.1 the decode-first partition
 places 22,680 cells, and all levels count 86,962, 13% above the base.
+
+7.6 Ports of the top
+--------------------
+
+Each port of the final top except ``clk`` and ``ring_clk`` meets exactly
+one cell beside its pin: an input drives one buffer there, and an output
+is driven from one buffer or, for a constant output, a tie cell there. A
+chip driver then sees the buffer's pin and a short net, which the
+Liberty view states, and the figure no longer depends on where placement
+or repair left the first cell. The reserved descriptor bits 111:100 are
+not read and meet no cell (interface section 3).
+
+The rule is set by the final top's hook after detailed placement
+(``flow/flow_classifier/place_ports.tcl``), which runs the top's scan
+stitch first. A port's own buffer, driving buffer or tie cell is kept, and
+a port with any other cell gets a new BUFx4 with the former cells behind
+it. Loads beside an output port take their signal ahead of its buffer.
+Each cell is legalized at its pin and locked, and its port net is marked
+dont_touch. No later repair can then buffer the port net, so hold repair
+at the tree, at global route and in the ECO places its delay cells behind
+the port's cell. The cells are not dont_touch, because the resizer then
+refuses to buffer any net into them (``RSZ-3006``).
+
+``make flow_classifier-ports`` checks the routed top after its ECO. It
+fails on a port with other than one such cell, on a cell more than 5 um
+from its pin, and on a port net over 2 fF in the extraction that it is
+given. It is one of the final top's own checks in ``make signoff``. The
+base's top, which stays as released, fails it at 124 of its 176 judged
+ports, mostly with a hold cell at the pin, and carries up to 35.37 fF on
+a port net (run po-1).
+
+7.7 Hold repair of the top's ECO
+--------------------------------
+
+The top's ECO repairs hold at FF with a margin of 14 ps, against 8 ps in
+the base, because sign-off read the final top's hold 6 ps below the ECO's
+own figure in run ms-9 (+7.7 ps against +14.1 ps). The delay cells that it
+adds may spend setup slack, and sign-off read the top's setup 19.4 ps
+below the ECO's figure in the same run (+27.5 ps against +46.9 ps at SS).
+Hold repair therefore leaves every path that it delays at least 25 ps of
+setup by the ECO's reading (``flow/flow_classifier/eco_final.tcl``, which
+passes the margin to the hold repair of base-1.0's ECO script). The hold
+margin is ``ECO_HOLD_MARGIN`` in the Makefile.
 
 8. Verification
 ===============

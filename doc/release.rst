@@ -213,13 +213,21 @@ which judges both revisions from a clean checkout (section 5).
 3.2 Commit
 ----------
 
-The release is tagged ``1.0.1`` (commit 4e41845, on the branch
-``release-1.0.1``). The tagged commit is tag ``1.0`` with
-the hand-off's targets and scripts (``flow/handoff.mk``,
-``flow/handoff_sdc.mk`` and the scripts that they call), ``make
-release``, the integration notes and the records of runs ho-1 and ho-2.
-None of them is an input of a layout stage, so every stage's content
-stamp equals its value in release 1.0.
+The release was tagged ``1.0.1`` on commit 4e41845 of the branch
+``release-1.0.1``. That commit was not kept: only the branch main is
+kept, and the tag and its commit are not in the repository. The tagged
+commit was tag ``1.0`` with the hand-off's targets and scripts
+(``flow/handoff.mk``, ``flow/handoff_sdc.mk`` and the scripts that they
+call), ``make release``, the integration notes and the records of runs
+ho-1 and ho-2, as main held them at commit 0027747, which recorded the
+release. None of them is an input of a layout stage, so every stage's
+content stamp equals its value in release 1.0.
+
+No commit on main holds exactly the same files, because main took the
+decode-first partition (8c8b22b) before the hand-off's last change
+(2bf92de). The release's files are those of commit ad2c4f3 (tag ``1.0``)
+for every layout stage and of commit 0027747 for the hand-off, both on
+main.
 
 3.3 Runs
 --------

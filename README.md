@@ -21,10 +21,10 @@ four partitions in the east, the record SRAMs in two columns in the west.
 
 | Release | Revision | Commit | Judged by | Verdicts | Open |
 |---|---|---|---|---|---|
-| `base-1.0` | base, parity node words | tag `base-1.0` | `make signoff`, runs ms-4 and ms-7 | SIGNOFF PASS at both levels, every own check passes | one-period ring reset |
-| `1.0` | final, SEC-DED node words | tag `1.0` | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
-| `1.0.1` | both, hand-off of 1.0 | tag `1.0.1` (4e41845) | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
-| `1.1` | final, area recovered | tag `1.1` | `make signoff REVISION=final`, run ms-9 (checks at 3603147); `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
+| `base-1.0` | base, parity node words | ae954c5 | `make signoff`, runs ms-4 and ms-7 | SIGNOFF PASS at both levels, every own check passes | one-period ring reset |
+| `1.0` | final, SEC-DED node words | ad2c4f3 | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
+| `1.0.1` | both, hand-off of 1.0 | not kept (tag on 4e41845 of another branch); its files are those of ad2c4f3 and, for the hand-off, 0027747 | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
+| `1.1` | final, area recovered | 84e54f0 (checks at 3603147) | `make signoff REVISION=final`, run ms-9; `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
