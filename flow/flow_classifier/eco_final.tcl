@@ -17,6 +17,12 @@ set ::hold_setup_margin 25
 # repair on the descriptor inputs' paths removed five buffers, after which
 # global route found no wire to a pin (GRT-0703).
 #
+# Setup repair also aims at zero, not 50 ps. The ECO reads setup in
+# sign-off's own extraction, in which the routed top had +8.0 ps at its
+# worst in run ms-11. There the repair's 50 ps resized twelve cells, judged
+# their nets by the placement estimate and read the scan link into
+# u_engine3 at +12.8 ps, where sign-off read -13.7 ps.
+#
 # base-1.0's ECO script stays as released, so both settings join its
 # repair here.
 rename repair_timing repair_timing_of_base
@@ -25,8 +31,12 @@ proc repair_timing { args } {
     lappend args -setup_margin $::hold_setup_margin
     puts "eco: hold repair keeps $::hold_setup_margin ps of setup"
   } elseif { "-setup" in $args } {
-    lappend args -skip_buffer_removal
-    puts "eco: setup repair removes no buffer"
+    set margin [lsearch -exact $args -setup_margin]
+    if { $margin >= 0 } {
+      set args [lreplace $args $margin [expr { $margin + 1 }]]
+    }
+    lappend args -setup_margin 0 -skip_buffer_removal
+    puts "eco: setup repair aims at zero and removes no buffer"
   }
   repair_timing_of_base {*}$args
 }
