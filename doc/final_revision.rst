@@ -824,6 +824,15 @@ setup by the ECO's reading (``flow/flow_classifier/eco_final.tcl``, which
 passes the margin to the hold repair of base-1.0's ECO script). The hold
 margin is ``ECO_HOLD_MARGIN`` in the Makefile.
 
+The setup repair that precedes it aims at zero and removes no buffer.
+The ECO reads setup in sign-off's own extraction, so a path above zero
+there needs no repair, while a cell that the repair resizes is judged by
+the placement estimate. With the 50 ps of base-1.0's ECO script, the
+repair resized twelve cells and read the scan link into ``u_engine3`` at
++12.8 ps, and sign-off read it at -13.7 ps (run ms-11). Removing a buffer
+beside a port cell leaves a routed port net without a wire to its pin
+(``GRT-0703``, run ms-10).
+
 8. Verification
 ===============
 

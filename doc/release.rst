@@ -556,3 +556,51 @@ band (ms-1).
 
 .. image:: images/tree_engine_clocks.png
 .. image:: images/flow_classifier_clocks.png
+
+8. Final revision, 1.1.1
+========================
+
+8.1 What is released
+--------------------
+
+Release 1.1.1 is release 1.1 with the final top's ports fixed at their
+cause. Each port of the final top except the clocks meets exactly one
+buffer (or, for a constant output, its tie cell) beside its pin, locked
+there with its port net kept from repair, so that the Liberty view states
+the load that a chip driver sees (final revision section 7.6, run po-1).
+The top's ECO keeps 25 ps of setup on the paths that its hold repair
+delays, and its setup repair aims at zero without removing buffers
+(final revision section 7.7). The final partition of release 1.1 and
+the base are unchanged, and so are their stage stamps.
+
+8.2 Runs
+--------
+
+Each run cloned its commit into a new folder and ran the commands below
+in that checkout, which stayed unchanged for the whole run (``git
+status`` empty before and after). Each command's exit status and wall
+time were written to a file beside the clone as it ended::
+
+   make signoff REVISION=final NUM_CORES=6
+   make handoff REVISION=final
+   make handoff-model-check REVISION=final
+   make handoff-sdc-check REVISION=final
+
+The clone's ``build/`` was a new folder holding copies of the level
+folders of an earlier run, and make reran every stage whose inputs'
+content had changed. The final partition and the base's levels therefore
+stood as built in run ms-9 (release 1.1), and the partition's sign-off
+and own checks ran again on them. The machine has 15 cores.
+
+=====  =======  ===============  ==============================================
+Run    Commit   Build seeded by  Result
+=====  =======  ===============  ==============================================
+ms-10  fa91ee3  ms-9             top built from placement; its ECO stopped at
+                                 ``GRT-0703`` after its setup repair removed
+                                 buffers; exit 2 (``runs/ms-10.rst``)
+ms-11  8d1a4b8  ms-10            ECO without buffer removal; top SIGNOFF FAIL
+                                 at one endpoint, setup -13.7 ps at SS on the
+                                 scan link into ``u_engine3``
+                                 (``runs/ms-11.rst``)
+ms-12  bae28f4  ms-11            ECO with setup repair aimed at zero
+=====  =======  ===============  ==============================================

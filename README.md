@@ -14,8 +14,10 @@ SEC-DED code in the base's outlines, pins and macros.
 
 <img src="doc/images/flow_classifier_final_routed.png" width="360" alt="flow_classifier, final revision, routed">
 
-The final revision's top of release 1.0 after its ECO (run ms-7f): the
-four partitions in the east, the record SRAMs in two columns in the west.
+The final revision's top of release 1.1.1 after its ECO (run ms-11): the
+four partitions in the east, the record SRAMs in two columns in the west,
+and the ports on the west, south and east edges, each with its buffer at
+the pin.
 
 ## Status
 
