@@ -713,7 +713,8 @@ FR-18    The syndrome-select form was named for release 1.0 and proved
 FR-19    SLVT share, dummy loads and leakage stated in final revision
          section 3.3, and the stage budget restated in section 3.5. Hold,
          power and the top's ECO are judged by runs ms-8 and ms-9,
-         SIGNOFF PASS at both levels; the leakage, dummy loads and the
-         ECO's hold repair without a setup margin stay open in release
-         1.1.
+         SIGNOFF PASS at both levels; the leakage and dummy loads stay
+         open in release 1.1. The ECO's hold repair keeps 25 ps of setup
+         from release 1.1.1 on (final revision section 7.7; 351
+         endpoints, 23 delay cells in run ms-11).
 =======  ==============================================================

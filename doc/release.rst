@@ -604,3 +604,33 @@ ms-11  8d1a4b8  ms-10            ECO without buffer removal; top SIGNOFF FAIL
                                  (``runs/ms-11.rst``)
 ms-12  bae28f4  ms-11            ECO with setup repair aimed at zero
 =====  =======  ===============  ==============================================
+
+9. Base revision, base-1.1
+==========================
+
+Release base-1.1 is base-1.0's routed top with its ring-reset erratum
+fixed by a functional ECO on the database, in the form that the statement
+of work gives an ECO (run eco-b1). ``ring_in_ready`` also takes the
+``ring_reset_n`` register, the final revision's one term, as a patch in
+``eco/`` that make applies to a copy of the base's RTL. The ECO puts a
+NOR3 in the place of the NOR2 that drove the port's buffer and a BUFx2
+on the new branch, both in former fill cells, and routes five nets again.
+The partition, the pins, the outline, the clock tree and every other
+cell stay as in base-1.0, whose RTL, scripts and stage stamps are
+unchanged. ``make signoff REVISION=base_eco`` builds base-1.0's routed
+top if it is not built, applies the ECO and signs it off.
+
+Run eco-b1 ran the ECO, ``signoff run signoff/flow_classifier_base_eco.toml``,
+the own checks and the hand-off one at a time in one build. Sign-off gave
+SIGNOFF PASS with 29 items, setup +22.7 ps at SS and hold +4.4 ps at FF,
+and its ``[frozen]`` table read 2 cells added, 1 removed, none resized or
+moved and 5 nets rerouted, the goals set before the run. The bench's
+``ring_reset`` run, patched to add four one-period ring resets, fails on
+base-1.0's top and passes on the patched RTL and on the ECO's netlist.
+Flat timing, scan shift, four-state, clock reports, targets and the
+hand-off's model and SDC checks passed (``runs/eco-b1.rst``).
+
+The release is judged by ``make signoff REVISION=base_eco NUM_CORES=4``
+and its hand-off from a clean checkout of commit bb0359b, run mb-1, which
+had not ended when this section was written, so base-1.1 is not yet
+released.

@@ -14,7 +14,7 @@ SEC-DED code in the base's outlines, pins and macros.
 
 <img src="doc/images/flow_classifier_final_routed.png" width="360" alt="flow_classifier, final revision, routed">
 
-The final revision's top of release 1.1.1 after its ECO (run ms-11): the
+The final revision's top after its ECO in run ms-11, for release 1.1.1: the
 four partitions in the east, the record SRAMs in two columns in the west,
 and the ports on the west, south and east edges, each with its buffer at
 the pin.
@@ -27,6 +27,8 @@ the pin.
 | `1.0` | final, SEC-DED node words | ad2c4f3 | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
 | `1.0.1` | both, hand-off of 1.0 | not kept (tag on 4e41845 of another branch); its files are those of ad2c4f3 and, for the hand-off, 0027747 | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
 | `1.1` | final, area recovered | 84e54f0 (checks at 3603147) | `make signoff REVISION=final`, run ms-9; `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
+| `1.1.1` | final, ports at their pins | not yet released; runs at fa91ee3, 8d1a4b8 and bae28f4 | `make signoff REVISION=final` and hand-off from clean checkouts, runs ms-10 to ms-12 | ms-11: the top's ports pass their check (176 ports, 1.58 um, 0.31 fF), but the top misses setup at SS by 13.7 ps at one endpoint; ms-12 with the ECO's setup repair aimed at zero was running | the release run |
+| `base-1.1` | base, ring-reset ECO | not yet released; ECO at bb0359b | run eco-b1, the ECO's steps one by one in one build; `make signoff REVISION=base_eco` from a clean checkout (run mb-1) was running | eco-b1: SIGNOFF PASS of the ECO's top (frozen: 2 cells added, 1 removed, 5 nets), own checks and hand-off checks pass | the release run |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
@@ -80,14 +82,16 @@ The test command, which CI runs, is `make ci`. It runs the model's tests,
 `signoff run --only lock,design,bench,coverage,mutants` at the top and
 `--only lock,design` at the partition, the final revision's bench and
 saturation run, `signoff run --early` at both levels and the partition's
-flow through placement with its floorplan and scan check. It took 944 s
-from a clean clone of 3603147 with an empty HOME, on 3 threads.
+flow through placement with its floorplan and scan check. It took
+1,477 s from a clean clone of a1b93ee with an empty HOME, on 3 threads
+beside two release runs.
 
 | Command | Result |
 |---|---|
 | `make signoff` | the base from sources to GDS, `signoff run` at each level and every own check |
 | `make signoff REVISION=final` | the same for the final revision, building the base's routed levels beside it for its `[frozen]` check |
 | `make release NUM_CORES=6` | both revisions side by side from a clean checkout, 12 cores (`doc/release.rst` section 5) |
+| `make signoff REVISION=base_eco` | base-1.1: base-1.0's routed top if it is not built, the ring-reset ECO on it (`eco/`, `flow/base_eco/`) and its sign-off and own checks |
 | `make handoff`, `make handoff REVISION=final` | GDS, netlist, SPEF, standalone SDCs, and LEF and Liberty at SS, TT and FF of both levels in `build/handoff/REVISION/` |
 | `make handoff-model-check`, `make handoff-sdc-check` | the top's Liberty against the routed top, and the standalone SDCs against the project's |
 
@@ -95,18 +99,24 @@ Other targets are listed and explained in the `Makefile`.
 
 ## Open
 
-- The final top's Liberty view of release 1.1 fails `make
-  handoff-model-check REVISION=final` at SS: `scan_in[3]` hold reads
-  25.8 ps better and `ring_in_data[5]` setup 25.8 ps worse than the routed
-  top, against a tolerance of 25 ps (run ms-9). The cause was not traced.
-- Release 1.1 keeps the findings of design review FR-19 on the SLVT
-  cells (leakage at SS about 2.6 times, SLVT dummy clock loads, the top's
-  hold repair without a setup margin), and rows of final revision section
-  7.5 that run ms-9 did not read.
-- The base's ring reset of exactly one `ring_clk` period leaves
+- Release 1.1.1 is not released. Its cause is fixed: in release 1.1
+  the final top's Liberty view failed `make handoff-model-check
+  REVISION=final` at SS (`scan_in[3]` hold +25.8 ps, `ring_in_data[5]`
+  setup -25.8 ps against 25 ps, run ms-9), because port buffers stood up
+  to 143.9 um from their pins and hold cells at 103 pins (run po-1). The
+  final top now meets one buffer at each pin (final revision section
+  7.6), but its release run ms-11 missed setup at SS by 13.7 ps on the
+  scan link into `u_engine3` after the ECO's setup repair, and run ms-12,
+  with that repair aimed at zero, had not ended when this was written.
+- base-1.1 is not released: the ECO passes sign-off in run eco-b1, whose
+  steps ran one by one, and its run from a clean checkout (mb-1) had not
+  ended. base-1.0's ring reset of exactly one `ring_clk` period leaves
   `ring_in_ready` high for a cycle while the stops are in reset (`make
-  base-short-ring-reset`, not in CI). The integration notes ask for two
-  periods; the final revision fixes it.
+  base-short-ring-reset`, not in CI), and the integration notes ask for
+  two periods there.
+- Release 1.1 keeps the findings of design review FR-19 on the SLVT
+  cells (leakage at SS about 2.6 times, SLVT dummy clock loads). The
+  top's hold repair has a setup margin of 25 ps from release 1.1.1 on.
 - The final revision's bench takes 45 to 77 s against the guideline of
   40 s, set by its ring frames.
 - The final top's hold at FF is +1.8 ps in release 1.0 (+7.7 ps in 1.1).
