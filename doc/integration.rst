@@ -469,6 +469,12 @@ differences below (final revision section 7.2, interface section 10).
   (final revision section 6.2).
 * The final revision meets the one-period ring reset of section 5, as
   base-1.1 does; base-1.0 needs two periods.
+* From release 1.1.1 on, each port of the final top except the clocks
+  meets exactly one buffer (a tie cell at a constant output) beside its
+  pin, and its port net carries at most 0.31 fF in the flow's extraction
+  (run ms-11). In release 1.1 a port net of the final top carried up to
+  28.43 fF to a buffer 143.9 um inside, and the base's carry up to
+  35.37 fF (run po-1, final revision section 7.6).
 * The final partition's scan stitch puts a buffer behind each
   ``scan_in`` pin. The chains, their order and their lengths at the ports
   are as in the base.
