@@ -56,7 +56,23 @@ base-1.0's ECO script meets with its 50 ps margin (run ms-3). Here the
 margin itself set the repair going on a top whose worst path, in
 sign-off's own extraction, already stood at +8.0 ps.
 
-4. Fix
+4. Hand-off
+===========
+
+``make handoff REVISION=final`` ended with exit status 0 in 1,157 s, and
+``make handoff-model-check REVISION=final`` with exit status 0. With one
+buffer at each pin, the Liberty view now agrees with the routed top
+within 3.9 ps at every corner, against 25.8 ps at SS in run ms-9::
+
+   model_check: slow: 287 port checks, largest difference +3.9 ps at ring_in_data[0] hold, 0 beyond 25.0 ps
+   model_check: typical: 287 port checks, largest difference +2.6 ps at ring_in_data[3] hold, 0 beyond 25.0 ps
+   model_check: fast: 287 port checks, largest difference +1.8 ps at ring_in_data[5] hold, 0 beyond 25.0 ps
+
+The output checks on the other arrival, shown and not judged, are
+largest at ``ring_in_ready`` as before (+195.6 ps at SS). The top of this
+run is not signed off, so its views are not released.
+
+5. Fix
 ======
 
 The ECO's setup repair aims at zero (commit bae28f4), so that it acts
