@@ -602,8 +602,18 @@ ms-11  8d1a4b8  ms-10            ECO without buffer removal; top SIGNOFF FAIL
                                  at one endpoint, setup -13.7 ps at SS on the
                                  scan link into ``u_engine3``
                                  (``runs/ms-11.rst``)
-ms-12  bae28f4  ms-11            ECO with setup repair aimed at zero
+ms-12  bae28f4  ms-11            ECO with setup repair aimed at zero; top
+                                 SIGNOFF FAIL at the same endpoint, setup
+                                 -14.2 ps at SS (``runs/ms-12.rst``)
 =====  =======  ===============  ==============================================
+
+Release 1.1.1 is therefore not released. Its fix at the cause stands: in
+ms-11 and ms-12 every port of the routed top meets one buffer within
+1.58 um of its pin, with at most 0.31 fF on its net, and in ms-11 the
+Liberty view passed the model check at SS, TT and FF within 3.9 ps
+(25.8 ps at SS in release 1.1). The scan link from ``scan_in[6]`` into
+``u_engine3`` read +28.2 ps before the ECO and -14.2 ps after it, and is
+listed in ``signoff/pending`` with the next step.
 
 9. Base revision, base-1.1
 ==========================

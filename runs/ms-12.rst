@@ -1,0 +1,74 @@
+.. ======================================================================
+.. ms-12.rst    Release run of 1.1.1
+.. ======================================================================
+
+============================
+ms-12: release run of 1.1.1
+============================
+
+1. Run
+======
+
+Run ms-12 cloned commit bae28f4 into a new folder and ran, in that
+checkout, the commands below, each one's exit status and wall time being
+written to a file beside the clone as it ended. ``git status`` was empty
+before and after, and HEAD stayed at bae28f4::
+
+   make signoff REVISION=final NUM_CORES=6
+   make handoff REVISION=final
+   make handoff-model-check REVISION=final
+   make handoff-sdc-check REVISION=final
+
+Its ``build/`` held copies of the level folders of run ms-11, so make
+reran the final top's ECO and everything after it, and the partition's
+sign-off and own checks ran again on the partition of release 1.1. The
+base's levels stood as built in run ms-9. The machine has 15 cores, and
+two other runs shared it.
+
+2. ECO
+======
+
+The routed top read setup +8.0 ps and hold -12.9 ps in sign-off's own
+extraction, so the setup repair, now aimed at zero, found nothing to do,
+and the hold repair took 351 endpoints under its 14 ps margin with 23
+delay cells while keeping 25 ps of setup::
+
+   eco: before: setup 8.0 ps, hold -12.9 ps, setup TNS 0.0 ps
+   eco: setup repair aims at zero and removes no buffer
+   [INFO RSZ-0098] No setup violations found
+   eco: hold repair keeps 25 ps of setup
+   [INFO RSZ-0046] Found 351 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   eco: after repair: setup 8.0 ps, hold 14.0 ps, setup TNS 0.0 ps
+   eco: 0 slew buffers by the extraction
+   eco: 3951 nets to route again, 3951 of them beside changed cells
+
+The ECO ended with exit status 0 in 4,812 s.
+
+3. Sign-off
+===========
+
+The partition gave SIGNOFF PASS with the figures of run ms-9, and its own
+checks passed. Sign-off of the top failed at one endpoint, the scan link
+that run ms-11 missed too::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.014237 ns (at least 0), scan_in[6] to u_engine3/scan_in[0]; 1 of 6158 endpoints miss, by 0.01424 ns in all
+
+Before the ECO, sign-off's extraction read that link at +28.2 ps. The
+ECO resized nothing, so the loss of 42 ps comes from its hold cells and
+the 3,951 nets that it routed again beside them, of which the link's
+own are part. The link runs from the port buffer of ``scan_in[6]``, which
+now stands at its pin on the south edge, to the partition pin of
+``u_engine3``. Every other check of the top that had ended when this
+record was written passed, among them ``electrical``, ``frozen``,
+``equiv``, ``bench``, ``gatesim`` and ``power``.
+
+4. Open
+=======
+
+Release 1.1.1 is not released. The miss is listed in ``signoff/pending``.
+The next step strengthens the link on the routed top by sign-off's
+extraction after the ECO's route, as a scripted stage, rather than
+before it. The run's flat timing, own checks and hand-off had not ended
+when this record was written.
