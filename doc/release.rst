@@ -612,7 +612,7 @@ ms-11 and ms-12 every port of the routed top meets one buffer within
 1.58 um of its pin, with at most 0.31 fF on its net, and in ms-11 the
 Liberty view passed the model check at SS, TT and FF within 3.9 ps
 (25.8 ps at SS in release 1.1). The scan link from ``scan_in[6]`` into
-``u_engine3`` read +28.2 ps before the ECO and -14.2 ps after it, and is
+``u_engine3`` read +27.7 ps before the ECO and -14.2 ps after it, and is
 listed in ``signoff/pending`` with the next step.
 
 9. Base revision, base-1.1

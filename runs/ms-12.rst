@@ -55,12 +55,29 @@ that run ms-11 missed too::
    FAIL  slack        35 of 36 items passed
            fail setup/func/SS: -0.014237 ns (at least 0), scan_in[6] to u_engine3/scan_in[0]; 1 of 6158 endpoints miss, by 0.01424 ns in all
 
-Before the ECO, sign-off's extraction read that link at +28.2 ps. The
-ECO resized nothing, so the loss of 42 ps comes from its hold cells and
-the 3,951 nets that it routed again beside them, of which the link's
-own are part. The link runs from the port buffer of ``scan_in[6]``, which
-now stands at its pin on the south edge, to the partition pin of
-``u_engine3``. Every other check of the top that had ended when this
+The link runs from the port buffer of ``scan_in[6]`` (``wire924``), which
+now stands at its pin on the south edge, through two placement buffers
+to the partition pin of ``u_engine3``. Sign-off of the same routed top
+before its ECO (run ms-10) and after it (this run) read the path as
+follows, in ps and fF:
+
+=================================  ==============  ==============
+Item                               Before the ECO  After the ECO
+=================================  ==============  ==============
+reference register's clock arrival 450.2           452.7
+load of ``place2504``              15.6 fF         25.0 fF
+``place2504`` to the partition pin 137.3 + 23.4    137.5 + 40.1
+slew at ``u_engine3/scan_in[0]``   76.3            125.6
+arrival at the partition pin       1,075.8         1,098.4
+setup time of the partition pin    55.1            74.6
+slack                              +27.7           -14.2
+=================================  ==============  ==============
+
+The ECO resized nothing on the path. It routed the last net of the link
+again among the 3,951 nets beside its 23 hold cells, 9.4 fF longer, and
+the reference register of the port budget moved 2.5 ps later. The arrival
+grew by 22.6 ps, and the partition view's setup time at the pin by
+19.5 ps at the higher slew, which turned +27.7 ps into -14.2 ps. Every other check of the top that had ended when this
 record was written passed, among them ``electrical``, ``frozen``,
 ``equiv``, ``bench``, ``gatesim`` and ``power``.
 
@@ -68,7 +85,7 @@ record was written passed, among them ``electrical``, ``frozen``,
 =======
 
 Release 1.1.1 is not released. The miss is listed in ``signoff/pending``.
-The next step strengthens the link on the routed top by sign-off's
-extraction after the ECO's route, as a scripted stage, rather than
-before it. The run's flat timing, own checks and hand-off had not ended
+The next step keeps the wires of nets that the ECO does not change,
+or strengthens the link's last stage on the routed top by sign-off's
+extraction after the ECO's route, as a scripted stage. The run's flat timing, own checks and hand-off had not ended
 when this record was written.

@@ -109,7 +109,8 @@ Other targets are listed and explained in the `Makefile`.
   corner within 3.9 ps. That run missed setup at SS by 13.7 ps on the
   scan link into `u_engine3` after the ECO's setup repair, and run ms-12,
   with that repair aimed at zero, missed it by 14.2 ps. The link read
-  +28.2 ps before the ECO, whose hold cells and reroute cost it 42 ps
+  +27.7 ps in sign-off before the ECO, whose reroute of its last net
+  cost it 42 ps
   (`runs/ms-12.rst`, `signoff/pending`).
 - base-1.1 is not released: the ECO passes sign-off in run eco-b1, whose
   steps ran one by one, and its run from a clean checkout (mb-1) had not
