@@ -144,8 +144,10 @@ ENGINE_SIGNOFF = $(SIGNOFF_OUT)/tree_engine
 ENGINE_PASSED  = python3 -c "import json, sys; \
                  sys.exit(json.load(open('$(ENGINE_SIGNOFF)/report.json'))['verdict'] != 'PASS')" 2>/dev/null
 
+# The patched sources come first, since the sign-off run reads the
+# patched bench while the own checks are still running
 .PHONY: signoff
-signoff:
+signoff: base_eco-sources
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(TIMES)
 	@$(call TIMED,$(MAKE) REVISION=base flow_classifier-eco,base-1.0 levels)
