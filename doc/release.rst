@@ -640,7 +640,9 @@ base-1.0's top and passes on the patched RTL and on the ECO's netlist.
 Flat timing, scan shift, four-state, clock reports, targets and the
 hand-off's model and SDC checks passed (``runs/eco-b1.rst``).
 
-The release is judged by ``make signoff REVISION=base_eco NUM_CORES=4``
-and its hand-off from a clean checkout of commit bb0359b, run mb-1, which
-had not ended when this section was written, so base-1.1 is not yet
-released.
+The release is judged by ``make signoff REVISION=base_eco`` and its
+hand-off from a clean checkout. Run mb-1 (commit bb0359b) failed because
+the top's sign-off started before the patched bench was written
+(``runs/mb-1.rst``), and run mb-2 (commit 264493b, which writes the
+patched sources first) had not ended when this section was written, so
+base-1.1 is not yet released.
