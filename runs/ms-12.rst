@@ -87,5 +87,8 @@ record was written passed, among them ``electrical``, ``frozen``,
 Release 1.1.1 is not released. The miss is listed in ``signoff/pending``.
 The next step keeps the wires of nets that the ECO does not change,
 or strengthens the link's last stage on the routed top by sign-off's
-extraction after the ECO's route, as a scripted stage. The run's flat timing, own checks and hand-off had not ended
-when this record was written.
+extraction after the ECO's route, as a scripted stage. The run was stopped at 05:27 UTC, after the top's sign-off had failed
+on slack and while its remaining checks, the top's own checks and the
+hand-off were still to finish, to free the machine for run mb-2, so no
+exit status of ``make signoff`` was written. Its hand-off was not run;
+that of run ms-11 shows the views of a top with the same port cells.
