@@ -647,6 +647,8 @@ the top's sign-off started before the patched bench was written
 patched sources first) ended with exit status 0 in 2,575 s: SIGNOFF PASS
 of the ECO's top with 30 items and every own check passing, with
 the figures of eco-b1 (``runs/mb-2.rst``). Base-1.1 is released at
-commit 264493b on main, judged by run mb-2. Its hand-off views in that
-run had not been checked when this section was written; run eco-b1's
-model check (largest +22.6 ps) and SDC check passed on the same top.
+commit 264493b on main, judged by run mb-2. In that run ``make handoff``
+and ``make handoff-model-check`` ended with exit status 0, the model
+within 22.6 ps at SS, 14.3 ps at TT and 9.7 ps at FF (``scan_in[2]``
+hold). Its SDC check had not ended when this section was written; run
+eco-b1's passed on the same top.

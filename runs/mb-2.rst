@@ -52,7 +52,13 @@ shift, clock reports, targets, the patched ``ring_reset`` run
 +117.2 ps of hold at FF into ``ring_in_ready``. The partition's base-1.0
 sign-off gave SIGNOFF PASS again.
 
-The hand-off commands (``make handoff``, ``handoff-model-check`` and
-``handoff-sdc-check`` with ``REVISION=base_eco``) were still running
-when this record was written. Run eco-b1 passed the same checks on the
-same top.
+``make handoff REVISION=base_eco`` ended with exit status 0 in 688 s and
+``make handoff-model-check REVISION=base_eco`` with exit status 0 in
+147 s, with the largest differences of run eco-b1::
+
+   model_check: slow: 287 port checks, largest difference +22.6 ps at scan_in[2] hold, 0 beyond 25.0 ps
+   model_check: typical: 287 port checks, largest difference +14.3 ps at scan_in[2] hold, 0 beyond 25.0 ps
+   model_check: fast: 287 port checks, largest difference +9.7 ps at scan_in[2] hold, 0 beyond 25.0 ps
+
+``make handoff-sdc-check REVISION=base_eco`` was still running when this
+record was written. Run eco-b1 passed it on the same top.
