@@ -650,5 +650,5 @@ the figures of eco-b1 (``runs/mb-2.rst``). Base-1.1 is released at
 commit 264493b on main, judged by run mb-2. In that run ``make handoff``
 and ``make handoff-model-check`` ended with exit status 0, the model
 within 22.6 ps at SS, 14.3 ps at TT and 9.7 ps at FF (``scan_in[2]``
-hold). Its SDC check had not ended when this section was written; run
-eco-b1's passed on the same top.
+hold). Its SDC check ended with exit status 0 too, and the checkout stayed
+unchanged for the whole run.

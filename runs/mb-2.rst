@@ -60,5 +60,6 @@ sign-off gave SIGNOFF PASS again.
    model_check: typical: 287 port checks, largest difference +14.3 ps at scan_in[2] hold, 0 beyond 25.0 ps
    model_check: fast: 287 port checks, largest difference +9.7 ps at scan_in[2] hold, 0 beyond 25.0 ps
 
-``make handoff-sdc-check REVISION=base_eco`` was still running when this
-record was written. Run eco-b1 passed it on the same top.
+``make handoff-sdc-check REVISION=base_eco`` ended with exit status 0
+in 692 s. The run ended at 06:23 UTC with ``git status`` empty and HEAD
+still at 264493b.

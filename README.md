@@ -28,7 +28,7 @@ the pin.
 | `1.0.1` | both, hand-off of 1.0 | not kept (tag on 4e41845 of another branch); its files are those of ad2c4f3 and, for the hand-off, 0027747 | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
 | `1.1` | final, area recovered | 84e54f0 (checks at 3603147) | `make signoff REVISION=final`, run ms-9; `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
 | `1.1.1` | final, ports at their pins | not yet released; runs at fa91ee3, 8d1a4b8 and bae28f4 | `make signoff REVISION=final` and hand-off from clean checkouts, runs ms-10 to ms-12 | ms-11: the top's ports pass their check (176 ports, 1.58 um, 0.31 fF) and its Liberty view passes the model check at SS, TT and FF (largest +3.9 ps), but the top misses setup at SS by 13.7 ps at one endpoint; ms-12, with the ECO's setup repair aimed at zero, misses the same endpoint by 14.2 ps | setup at SS on the scan link into `u_engine3` (`signoff/pending`) |
-| `base-1.1` | base, ring-reset ECO on base-1.0's routed top | 264493b | `make signoff REVISION=base_eco` from a clean checkout, run mb-2 (exit 0, 2,575 s on a build holding base-1.0's levels); run eco-b1 | SIGNOFF PASS of the ECO's top (30 items; frozen: 2 cells added, 1 removed, 5 nets), every own check passes, the one-period ring reset passes; hand-off and model check pass (eco-b1 and mb-2) | the SDC check of run mb-2 |
+| `base-1.1` | base, ring-reset ECO on base-1.0's routed top | 264493b | `make signoff REVISION=base_eco` from a clean checkout, run mb-2 (exit 0, 2,575 s on a build holding base-1.0's levels); run eco-b1 | SIGNOFF PASS of the ECO's top (30 items; frozen: 2 cells added, 1 removed, 5 nets), every own check passes, the one-period ring reset passes; hand-off, model and SDC checks pass | none of its own |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
@@ -111,10 +111,8 @@ Other targets are listed and explained in the `Makefile`.
   with that repair aimed at zero, missed it by 14.2 ps. The link read
   +27.7 ps in sign-off before the ECO, whose reroute of its last net
   cost it 42 ps (`runs/ms-12.rst`, `signoff/pending`).
-- base-1.1 (run mb-2) fixes base-1.0's ring-reset erratum by an ECO.
-  Its hand-off and model check passed in run mb-2 (within 22.6 ps), and
-  its SDC check there had not ended when this was written (it passed in
-  run eco-b1). In base-1.0 a
+- base-1.1 (run mb-2) fixes base-1.0's ring-reset erratum by an ECO;
+  its hand-off, model check (within 22.6 ps) and SDC check pass. In base-1.0 a
   ring reset of exactly one `ring_clk` period leaves `ring_in_ready` high
   for a cycle while the stops are in reset (`make base-short-ring-reset`,
   not in CI), and the integration notes ask for two periods there.
