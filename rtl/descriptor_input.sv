@@ -52,19 +52,23 @@ module descriptor_input (
   assign room    = pending < 4'(DISPATCH_ENTRIES);
 
   // Transfers fall on alternate edges of a free-running phase, so every
-  // read lands in the read half of a slot.
+  // read lands in the read half of a slot. ready_q also takes the
+  // synchronizer output, one edge ahead of the distributed reset rst_n
+  // (rst_n is rst_sync_n registered once). A reset of one clk period holds
+  // the synchronizer output low for one cycle only, and ready_q could
+  // otherwise be set at that cycle's end, in the cycle where rst_n is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase   <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       phase   <= !phase;
-      ready_q <= phase & sweep_done & room;
+      ready_q <= phase & sweep_done & room & rst_sync_n;
     end
   end
 
   // The synchronizer output pulls ready low one edge ahead of the
-  // distributed reset.
+  // distributed reset, and ready_q is low in every cycle where rst_n is.
   assign desc_ready = ready_q & rst_sync_n;
 
 endmodule

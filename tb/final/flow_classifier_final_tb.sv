@@ -1862,6 +1862,20 @@ module flow_classifier_final_tb;
 
       // One cycle of core reset in a walk
       core_pulse_in_walk(1400);
+
+      // Core reset of one clk period with a descriptor offered in every
+      // cycle, once on each phase of desc_ready. desc_ready stays low from
+      // E1 + 1 until the sweep has finished.
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int i = 0; i < 40; i++) push_packets(1500 + 40 * phase + i, 1, 4, 0);
+        do @(negedge clk); while (!desc_ready);
+        repeat (60 + phase) @(negedge clk);
+        core_reset_assert();
+        core_reset_release();
+        wait_core_ready();
+        wait_verdicts();
+        check_counters($sformatf("one-period core reset on phase %0d", phase));
+      end
     endtask
 
     // ----------------------------------------------------------------------
