@@ -88,8 +88,8 @@ sections 1.2 and 6.
 * NOT_READY is answered while the core is in reset. For up to four
   ``ring_clk`` cycles after each edge of the core reset the answer can be
   NOT_READY or BUSY, and a core reset pulse too short to be seen at a
-  ``ring_clk`` edge still gives NOT_READY for about six ``ring_clk``
-  cycles. After NOT_READY the command is sent again once the
+  ``ring_clk`` edge still gives NOT_READY for as long as interface section
+  7.5 gives. After NOT_READY the command is sent again once the
   core reset has ended. A command that was BUSY when the core reset
   entered is not answered and may or may not have been executed, so it is
   sent again as well. For a node write the word may or may not have been

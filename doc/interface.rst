@@ -20,7 +20,8 @@ within the accepted range of 12 to 16.
 ----------
 
 The design has two clocks, listed in the table below. They are
-asynchronous to each other.
+asynchronous to each other. ``ring_clk`` may run at any frequency up to
+100 MHz. Either clock may stop and restart while both resets are high.
 
 =============  ==========  ==========================================
 Clock          Frequency   Domain
@@ -416,11 +417,14 @@ follows.
 * Otherwise the frame is taken as a new command, the answer is BUSY, and the
   data bytes pass unchanged.
 
+The data bytes of a REG_READ answered BUSY or NOT_READY are free.
+
 A stop also drops a completed command when any frame passes it with the
 other tag, whether the stop acts on that frame or not.
 
 NOT_READY takes priority over ERROR. The cases answered with ERROR are
-listed below. A case answered on the first pass is not taken. The other
+listed below. A case answered on the first pass is not taken, and its
+data bytes pass unchanged. The other
 cases are taken, answered BUSY, and answered ERROR on the repeat.
 
 =====================  ====================  ==================================
@@ -552,8 +556,9 @@ high (section 3.4), NOT_READY can be answered up to the second ``ring_clk``
 edge after X + 3, or the third if a synchronizer resolves late, and frames
 are answered normally from the edge after that.
 A core reset too short to be seen at a ``ring_clk`` edge is still carried
-to every stop, and it holds the ring side cleared for about six
-``ring_clk`` cycles. Until the ring side is cleared, a frame is answered
+to every stop. NOT_READY can then be answered up to the seventh
+``ring_clk`` edge after E1 + 3, and frames are answered normally from the
+edge after that. Until the ring side is cleared, a frame is answered
 as before the reset (BUSY, or DONE for a command completed before it).
 
 A command taken before the core reset entered may or may not have been
@@ -596,8 +601,9 @@ E1 + 3     every register of the core holds its reset value,
 =========  =================================================================
 
 Descriptors transferred at E1 and E1 + 1, and all work in flight, are
-dropped. Verdicts can still be delivered up to edge E1 + 2. From E1 + 3 no
-verdict is delivered until that of a trigger transferred after the reset.
+dropped. Verdicts launched up to edge E1 + 2 are delivered, and from
+E1 + 3 no verdict is launched until that of a trigger transferred after
+the reset.
 Records are cleared by the sweep after the reset ends, and ``desc_ready``
 rises when the sweep has finished. The ring keeps running, and commands
 that need the core are answered NOT_READY (section 7.5).
@@ -613,7 +619,9 @@ on, and every frame in the ring, are lost. The core keeps classifying. A
 command taken by a stop before the reset may or may not be executed.
 
 When the reset ends, all stops leave it at the same ``ring_clk`` edge, and
-``ring_in_ready`` rises one edge later. The first byte taken after
+``ring_in_ready`` rises one edge later. Counted from Y, the first
+``ring_clk`` edge at which ``ring_rst_n`` is sampled high,
+``ring_in_ready`` is first high in cycle Y + 4. The first byte taken after
 that reaches every stop as byte 0 of a frame. A frame that was in progress
 when ``ring_in_ready`` fell is abandoned, and the master starts again
 from byte 0 (section 1.2). The stops carry the ring reset to the core side

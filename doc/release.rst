@@ -619,15 +619,25 @@ ms-16  965c16b  ms-15            row removed; exit 2 on ``levels`` and
                                  ``record``, the top's sign-off having
                                  started beside the partition's
                                  (``runs/ms-16.rst``)
+ms-17  6235fb4  ms-16            top's sign-off after the partition's;
+                                 exit 0, SIGNOFF PASS at both levels, every
+                                 own check, hand-off, model and SDC checks
+                                 exit 0 (``runs/ms-17.rst``)
 =====  =======  ===============  ==============================================
 
-Release 1.1.1 is therefore not yet released. In ms-15 every port of the
-routed top meets one buffer within 1.58 um of its pin, with at most
-0.31 fF on its net, the Liberty view passes the model check at SS, TT and
-FF within 5.4 ps (25.8 ps at SS in release 1.1), and the scan link from
-``scan_in[6]`` into ``u_engine3`` meets setup at SS by +12.1 ps. The
-make rule that let the top's sign-off start before the partition's was
-fixed in 6235fb4, which run ms-17 judges.
+Release 1.1.1 is released at commit 6235fb4, judged by run ms-17 on 12
+cores: ``make signoff REVISION=final`` ended with exit status 0 in
+2,301 s with SIGNOFF PASS of ``tree_engine_final`` (29 items) and
+``flow_classifier_final`` (30 items), and ``make handoff``,
+``handoff-model-check`` and ``handoff-sdc-check`` ended with exit status
+0. No layout stage ran in ms-16 or ms-17, whose stamps held, so they
+judged the routed databases of ms-15: every port of the routed top meets
+one buffer within 1.58 um of its pin, with at most 0.31 fF on its net,
+the Liberty view passes the model check at SS, TT and FF within 5.4 ps
+(25.8 ps at SS in release 1.1), and the scan link from ``scan_in[6]``
+into ``u_engine3`` meets setup at SS by +12.1 ps, as ms-15 read them.
+The reports of ms-17 itself were not read before its build folder was
+lost, so those figures are ms-15's (``runs/ms-17.rst``).
 
 9. Base revision, base-1.1
 ==========================

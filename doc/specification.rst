@@ -480,8 +480,8 @@ edge at which a stop samples its reset high, and the core side about 3 ns
 later. After a long ring reset the core side resumes 2 to 3 ns after the
 first ``ring_clk`` edge at which the stops sample their reset high, and the
 ring side at the third ``ring_clk`` edge after it. A pulse that ends before
-the echo returns stretches the handshake to about six ``ring_clk`` cycles
-from its start.
+the echo returns stretches the handshake; interface section 7.5 gives the
+edge from which frames are answered normally again.
 
 A reset must reach the other domain ahead of any toggle change that it
 causes. The side that is reset therefore holds its toggles and held words

@@ -68,3 +68,4 @@ ms-13,flow_classifier,a43c00f,eco,,,,,,,"make signoff REVISION=final NUM_CORES=1
 ms-14,flow_classifier,fafeec4,signoff,-0.010,-0.010,,,0,,"make signoff REVISION=final NUM_CORES=10 from a clean clone on ms-12's build, stopped after the top's sign-off: ECO with two repeaters on the scan link (2,345 s, route clean); partition SIGNOFF PASS; top: every item that ended passed but slack, setup -10.4 ps at SS on scan_in[6] to u_engine3/scan_in[0] (pin setup time 74.6 to 43.6 ps, but the repeaters' nets routed on M3 in place of M5); fix: lift their guides to M5"
 ms-15,flow_classifier,7e65cfe,signoff,0.0075,0,0.0072,,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-12's build, exit 2 in 4,002 s: ECO with two repeaters and their nets lifted to M5 (2,119 s, route clean); partition SIGNOFF PASS; top met every timing item (setup +7.5 ps at SS, scan link +12.1 ps, hold +7.2 ps at FF) but failed on the pending row left over the link; own checks pass (flat +7.1/+6.3 ps, ports 1.58 um, 0.31 fF); handoff, model check (+5.4/+2.9/+1.7 ps) and SDC check exit 0"
 ms-16,flow_classifier,965c16b,signoff,,,,,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-15's build (every stage built), exit 2 in 2,307 s: partition SIGNOFF PASS, every own check passes, handoff, model and SDC checks exit 0; top SIGNOFF FAIL on levels and record, since its sign-off started beside the partition's and found no report of it (power 13.6 mW without the partitions); fix: the top waits for the partition's run"
+ms-17,flow_classifier,6235fb4,signoff,0.0075,0,0.0072,0,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-16's build (every stage built, no layout stage ran), exit 0 in 2,301 s: SIGNOFF PASS of tree_engine_final (29 items) and flow_classifier_final (30 items), every own check exit 0; make handoff, handoff-model-check and handoff-sdc-check exit 0; release 1.1.1. Its reports were lost with its build before they were read: the figures are those ms-15 read on the same databases, cell area not read"

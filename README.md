@@ -27,8 +27,8 @@ the pin.
 | `1.0` | final, SEC-DED node words | ad2c4f3 | `make signoff REVISION=final`, run ms-7f | SIGNOFF PASS at both levels, own checks pass but the partition's targets | start utilization 57.1% against 54% +- 1.5, so not signed off in the statement of work's sense |
 | `1.0.1` | both, hand-off of 1.0 | not kept (tag on 4e41845 of another branch); its files are those of ad2c4f3 and, for the hand-off, 0027747 | `make handoff`, `handoff-model-check` and `handoff-sdc-check` of both revisions on the builds of ms-7 and ms-7f (runs ho-1, ho-2) | the top's LEF and Liberty at three corners and the standalone SDCs built; model within 22.0 ps, SDCs equal to the project's | as 1.0 |
 | `1.1` | final, area recovered | 84e54f0 (checks at 3603147) | `make signoff REVISION=final`, run ms-9; `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
-| `1.1.1` | final, ports at their pins | 6235fb4, released by run ms-17 (make signoff exit 0, SIGNOFF PASS at both levels; hand-off, model and SDC checks exit 0); earlier runs at fa91ee3 to 965c16b | `make signoff REVISION=final` and hand-off from clean checkouts, runs ms-10 to ms-16 | ms-15: every timing item of the top met (setup +7.5 ps at SS, the scan link into `u_engine3` +12.1 ps, hold +7.2 ps at FF), every own check passes (ports 1.58 um, 0.31 fF; flat timing +7.1 and +6.3 ps), model check at SS, TT and FF within 5.4 ps, SDC check passes; sign-off failed on the pending row left over the link; ms-16 failed `levels` and `record` because the top's sign-off started beside the partition's | the exit status of one whole release run (ms-17) |
-| `base-1.1` | base, ring-reset ECO on base-1.0's routed top | 264493b | `make signoff REVISION=base_eco` from a clean checkout, run mb-2 (exit 0, 2,575 s on a build holding base-1.0's levels); run eco-b1 | SIGNOFF PASS of the ECO's top (30 items; frozen: 2 cells added, 1 removed, 5 nets), every own check passes, the one-period ring reset passes; hand-off, model and SDC checks pass | none of its own |
+| `1.1.1` | final, ports at their pins | 6235fb4 | `make signoff REVISION=final` and hand-off from a clean checkout, run ms-17 (earlier runs ms-10 to ms-16 at fa91ee3 to 965c16b) | SIGNOFF PASS at both levels, every own check, hand-off, model and SDC checks exit 0; on the same databases ms-15 read top setup +7.5 ps at SS, the scan link into `u_engine3` +12.1 ps, hold +7.2 ps at FF, ports within 1.58 um and 0.31 fF, model within 5.4 ps at SS, TT and FF | `desc_ready` rises inside a core reset of one `clk` period |
+| `base-1.1` | base, ring-reset ECO on base-1.0's routed top | 264493b | `make signoff REVISION=base_eco` from a clean checkout, run mb-2 (exit 0, 2,575 s on a build holding base-1.0's levels); run eco-b1 | SIGNOFF PASS of the ECO's top (30 items; frozen: 2 cells added, 1 removed, 5 nets), every own check passes, the one-period ring reset passes; hand-off, model and SDC checks pass | `desc_ready` rises inside a core reset of one `clk` period |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
@@ -99,15 +99,12 @@ Other targets are listed and explained in the `Makefile`.
 
 ## Open
 
-- Release 1.1.1 is not released. Its fixes stand: the final top meets
-  one buffer at each pin (final revision section 7.6), the model check
-  passes at every corner within 5.4 ps (run ms-15; 25.8 ps at SS in
-  release 1.1), and the scan link into `u_engine3`, which the ECO's slew
-  buffers had slowed by coupling (-14.2 ps in ms-12), meets setup at SS
-  by +12.1 ps with two repeaters whose nets the ECO lifts to M5 (final
-  revision section 7.8). Run ms-15 failed only on the stale pending row,
-  and ms-16 on a race in `make signoff`, fixed in 6235fb4; run ms-17
-  judges that commit (`runs/ms-13.rst` to `runs/ms-16.rst`).
+- Every release listed above lets `desc_ready` rise in the cycle ending at
+  E1 + 3 of a core reset of one `clk` period (interface section 8.1), so a
+  descriptor offered there is taken and dropped. The RTL of both revisions
+  is mended from cc767a0 on, where the bench's `reset_edges` run passes in
+  both; new layouts of both revisions at that commit are not yet signed
+  off.
 - base-1.1 (run mb-2) fixes base-1.0's ring-reset erratum by an ECO;
   its hand-off, model check (within 22.6 ps) and SDC check pass. In base-1.0 a
   ring reset of exactly one `ring_clk` period leaves `ring_in_ready` high
