@@ -111,7 +111,7 @@ SCAN_STITCHED ?= 1
 # Database that the timing summary reads, 3_place or 4_cts
 TIMING_STAGE ?= 3_place
 
-.PHONY: all ci ci-model ci-signoff ci-early ci-flow clean-flow FORCE
+.PHONY: all ci ci-checks ci-model ci-signoff ci-early ci-flow clean-flow FORCE
 all: flow_classifier-place
 
 # ----------------------------------------------------------------------
@@ -525,10 +525,8 @@ final-saturation-build:
 # ----------------------------------------------------------------------
 
 # The final bench's run short_ring_reset, which the sign-off bench's twelve
-# runs leave out. The final revision passes it. The base's top file, which
-# lets ring_in_ready rise inside a one-period ring reset, fails it: the
-# second target builds the same bench with that file in place of the
-# final one, and stays out of CI as a listed miss of the base.
+# runs leave out, on the final revision's top file, and on the base's top
+# file in the same bench (the second target).
 define SHORT_RESET
 .PHONY: $(1)-short-ring-reset
 $(1)-short-ring-reset:
@@ -635,36 +633,50 @@ SIGNOFF_OUT = $(CURDIR)/build/signoff
 # Flags of both levels' sign-off in make signoff, for example --record
 SIGNOFF_FLAGS ?=
 
-ci: ci-model ci-signoff final-saturation final-short-ring-reset ci-flow ci-early
+# Three jobs side by side: the model's tests and the benches, and each
+# revision's partition through placement with the early checks of both its
+# levels. Each flow runs on CI_CORES threads.
+CI_CORES ?= 4
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-checks ci-revision-base ci-revision-final
+
+ci-checks: ci-model ci-signoff final-saturation final-short-ring-reset base-short-ring-reset
+
+.PHONY: ci-revision-base ci-revision-final
+ci-revision-base ci-revision-final:
+	$(MAKE) --no-print-directory REVISION=$(@:ci-revision-%=%) NUM_CORES=$(CI_CORES) ci-early
 
 # Model tests
 ci-model:
 	python3 -m pytest -q tests
 
-# Lock, design, bench, coverage and mutants at the top, lock and design at the
-# partition, and the final revision's bench, each in its own folder since a
-# run empties its folder
+# Lock, design, bench, coverage and mutants at both tops, and lock and
+# design at both partitions, each in its own folder since a run empties
+# its folder
 ci-signoff:
 	signoff run signoff/flow_classifier.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/ci_flow_classifier
 	signoff run signoff/tree_engine.toml --only lock,design \
 	  --out $(SIGNOFF_OUT)/ci_tree_engine
-	signoff run signoff/flow_classifier_final.toml --only lock,design,bench \
+	signoff run signoff/flow_classifier_final.toml --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/ci_flow_classifier_final
+	signoff run signoff/tree_engine_final.toml --only lock,design \
+	  --out $(SIGNOFF_OUT)/ci_tree_engine_final
 
-# Constraints and taps before routing: the placed partition, and the top's
-# netlist, whose partitions have no views yet in CI
+# Constraints and taps before routing, at both levels of the revision: the
+# placed partition, and the top's netlist, whose partitions have no views
+# yet in CI
 ci-early: ci-flow flow_classifier-synth
-	signoff run signoff/tree_engine.toml --early $(BUILD)/tree_engine/place.odb \
-	  --out $(SIGNOFF_OUT)/ci_early_tree_engine
-	signoff run signoff/flow_classifier.toml --early $(BUILD)/flow_classifier/synth.v \
-	  --out $(SIGNOFF_OUT)/ci_early_flow_classifier
+	signoff run signoff/tree_engine$(SIGNOFF_SUFFIX).toml --early $(BUILD)/tree_engine/place.odb \
+	  --out $(SIGNOFF_OUT)/ci_early_tree_engine$(SIGNOFF_SUFFIX)
+	signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml --early $(BUILD)/flow_classifier/synth.v \
+	  --out $(SIGNOFF_OUT)/ci_early_flow_classifier$(SIGNOFF_SUFFIX)
 
-# The partition through global placement, then the constraint and supply
-# checks on its placed database
+# The revision's partition through global placement, then the floorplan,
+# scan, Vt, constraint and supply checks on its placed database
 ci-flow: tree_engine-place
 	$(call ORFS,tree_engine) RUN_SCRIPT=$(CURDIR)/flow/checks/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=3_7_check CHECK_SCAN_STITCHED=1 CHECK_CI=1 run
+	  RUN_LOG_NAME_STEM=3_7_check CHECK_SCAN_STITCHED=1 CHECK_CI=1 CHECK_REVISION=$(REVISION) run
 
 clean-flow:
 	rm -rf $(BUILD)/tree_engine $(BUILD)/flow_classifier

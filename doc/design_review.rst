@@ -122,7 +122,8 @@ final revision stay open until that revision is built.
        falls, and earlier descriptors are dropped as work in flight. In the
        RTL since d2b6b9a.
      - ``+test=reset_edges`` with a descriptor and a ring frame offered in
-       every cycle around each reset.
+       every cycle around each reset, ending with a core reset of one
+       ``clk`` period on each phase of ``desc_ready``.
      - implemented, passed at D = 14, pending at D = 16
    * - DR-8
      - A saturated record takes a double-bit error, restarts at one and

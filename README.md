@@ -78,13 +78,17 @@ OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform in
 Verilog, ImageMagick and Python 3. `build/` holds every result and can be
 a link to a folder outside the checkout.
 
-The test command, which CI runs, is `make ci`. It runs the model's tests,
-`signoff run --only lock,design,bench,coverage,mutants` at the top and
-`--only lock,design` at the partition, the final revision's bench and
-saturation run, `signoff run --early` at both levels and the partition's
-flow through placement with its floorplan and scan check. It took
-1,477 s from a clean clone of a1b93ee with an empty HOME, on 3 threads
-beside two release runs.
+The test command, which CI runs, is `make ci`. For both revisions alike
+it runs `signoff run --only lock,design,bench,coverage,mutants` at the
+top and `--only lock,design` at the partition, the partition's flow
+through global placement with the floorplan, scan, Vt, constraint and
+supply check of `flow/checks/check_floorplan.tcl` (utilization, keep-outs,
+pin sides, macro orientation, chains, routing layers and the SLVT share),
+and `signoff run --early` on the placed partition and on the top's
+netlist. It also runs the model's tests, the final revision's saturation
+run and the one-period ring reset on both tops. Three jobs run side by
+side, each flow on `CI_CORES` (4) threads. Its time is given in the
+closing section below.
 
 | Command | Result |
 |---|---|
