@@ -62,15 +62,8 @@ BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
 PIN_SCRIPTS     = flow/$(1)/pins.tcl
 TOP_ECO         = flow/flow_classifier/eco.tcl
-# The base's ring-reset ECO (base-1.1) on the base's routed top. Its
-# levels are the base's, and its top is the ECO's, from flow/base_eco.mk.
-else ifeq ($(REVISION),base_eco)
-BUILD     := $(CURDIR)/build/flow_base_eco
-RTL       := $(sort $(wildcard rtl/*.sv))
-PIN_SCRIPTS     = flow/$(1)/pins.tcl
-SIGNOFF_SUFFIX := _base_eco
 else
-$(error REVISION is base, final or base_eco, not $(REVISION))
+$(error REVISION is base or final, not $(REVISION))
 endif
 PIN_PLACES = flow/$(1)/pin_places.txt
 
@@ -179,9 +172,7 @@ endef
 
 # The top's floorplan also follows the partition's abstract
 $(eval $(call LEVEL,tree_engine,))
-ifneq ($(REVISION),base_eco)
 $(eval $(call LEVEL,flow_classifier,$(BUILD)/tree_engine/stamp/abstract.hash))
-endif
 
 # ----------------------------------------------------------------------
 # Clock tree, routing and GDS of each level
@@ -235,9 +226,7 @@ $(eval $(call BACKEND,tree_engine,,))
 TOP_REPAIR = POST_CTS_TCL=$(CURDIR)/flow/flow_classifier/cts_post.tcl \
              PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/flow_classifier/route_pre.tcl
 TOP_HOOKS  = $(addprefix flow/flow_classifier/,clock_tree.tcl cts_post.tcl repair_cap.tcl route_pre.tcl)
-ifneq ($(REVISION),base_eco)
 $(eval $(call BACKEND,flow_classifier,ENGINE_VIEWS=$(ENGINE_VIEWS) $(TOP_REPAIR),$(BUILD)/tree_engine/stamp/views.done $(TOP_HOOKS)))
-endif
 
 # ----------------------------------------------------------------------
 # ECO on a routed level
@@ -280,9 +269,7 @@ $(1)-eco: $(BUILD)/$(1)/stamp/eco.done
 endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
-ifneq ($(REVISION),base_eco)
 $(eval $(call ECO_STAGE,flow_classifier,$(TOP_ECO),ENGINE_VIEWS=$(ENGINE_VIEWS),signoff,$(TOP_ECO_INPUTS)))
-endif
 
 # ----------------------------------------------------------------------
 # Views of the partition
@@ -447,6 +434,15 @@ flow_classifier-ports: $(BUILD)/flow_classifier/stamp/final.done
 	  > $(BUILD)/flow_classifier/port_cells.txt; \
 	  status=$$?; tail -2 $(BUILD)/flow_classifier/port_cells.txt; exit $$status
 
+# Paths into desc_ready and from the core reset synchronizer into ready_q
+# on the routed top (after its ECO), setup at SS and hold at FF
+.PHONY: flow_classifier-desc-ready
+flow_classifier-desc-ready: $(BUILD)/flow_classifier/stamp/final.done
+	$(foreach corner,slow fast,$(call ORFS,flow_classifier) ENGINE_VIEWS=$(ENGINE_VIEWS) \
+	  $(if $(wildcard $(BUILD)/flow_classifier/stamp/eco.done),FLOW_VARIANT=eco) CORNERS=$(corner) \
+	  RUN_SCRIPT=$(CURDIR)/flow/checks/desc_ready_timing.tcl RUN_LOG_NAME_STEM=6_8_desc_ready_$(corner) run &&) true
+	grep -h "^desc_ready_timing: [a-z]*:" $(BUILD)/flow_classifier/logs/asap7/flow_classifier/*/6_8_desc_ready_*.log
+
 # Outline, utilization, channels, macros, pins, layers, chains and Vt
 # share of the routed databases
 .PHONY: tree_engine-targets flow_classifier-targets
@@ -481,7 +477,6 @@ images: $(BUILD)/tree_engine/stamp/final.done $(BUILD)/flow_classifier/stamp/fin
 # ----------------------------------------------------------------------
 
 include flow/handoff.mk
-include flow/base_eco.mk
 
 # ----------------------------------------------------------------------
 # Counter saturation of the final revision
@@ -590,7 +585,6 @@ ENGINE_WAIT   = { waited=0; \
                 [ -f $(ENGINE_SIGNED) ]; } &&
 
 .PHONY: signoff
-ifneq ($(REVISION),base_eco)
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	rm -f $(TIMES) $(ENGINE_SIGNED)
@@ -603,12 +597,11 @@ signoff:
 	   > $(SIGNOFF_OUT)/tree_engine$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(MAKE) flow_classifier-final,flow_classifier to GDS); \
 	 $(call TIMED,$(MAKE) flow_classifier-eco,flow_classifier ECO); $(BASE_DONE) \
-	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing $(TOP_CHECKS),flow_classifier own checks); } \
+	 { $(call TIMED,$(MAKE) -k flow_classifier-clocks flow_classifier-targets flow_classifier-scan flat-timing flow_classifier-desc-ready $(TOP_CHECKS),flow_classifier own checks); } \
 	   > $(SIGNOFF_OUT)/flow_classifier_checks$(SIGNOFF_SUFFIX).log 2>&1 & \
 	 $(call TIMED,$(BASE_WAIT) $(ENGINE_WAIT) signoff run signoff/flow_classifier$(SIGNOFF_SUFFIX).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/flow_classifier$(SIGNOFF_SUFFIX),signoff flow_classifier); \
 	 wait
 	! grep -q "exit [1-9]" $(TIMES)
-endif
 
 # Both revisions from a clean checkout, side by side, with the final
 # revision's sign-off waiting for the base's routed levels. Each revision
@@ -633,12 +626,24 @@ SIGNOFF_OUT = $(CURDIR)/build/signoff
 # Flags of both levels' sign-off in make signoff, for example --record
 SIGNOFF_FLAGS ?=
 
-# Three jobs side by side: the model's tests and the benches, and each
-# revision's partition through placement with the early checks of both its
-# levels. Each flow runs on CI_CORES threads.
+# Three jobs side by side, each a make of its own that runs its steps one
+# at a time: the model's tests and the benches, and each revision's
+# partition through placement with the early checks of both its levels.
+# Each flow runs on CI_CORES threads. Each job's log is printed when all
+# have ended, and the target fails if any job failed.
 CI_CORES ?= 4
+CI_JOBS   = ci-checks ci-revision-base ci-revision-final
+CI_LOGS   = $(SIGNOFF_OUT)/ci_jobs
 ci:
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-checks ci-revision-base ci-revision-final
+	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.log $(CI_LOGS)/*.status
+	@for job in $(CI_JOBS); do \
+	   { $(MAKE) -j1 --no-print-directory $$job > $(CI_LOGS)/$$job.log 2>&1; \
+	     echo $$? > $(CI_LOGS)/$$job.status; } & \
+	 done; wait; \
+	 failed=0; for job in $(CI_JOBS); do \
+	   cat $(CI_LOGS)/$$job.log; status=$$(cat $(CI_LOGS)/$$job.status 2>/dev/null || echo none); \
+	   echo "ci: $$job exit $$status"; [ "$$status" = 0 ] || failed=1; \
+	 done; exit $$failed
 
 ci-checks: ci-model ci-signoff final-saturation final-short-ring-reset base-short-ring-reset
 

@@ -2,6 +2,14 @@
 # base_eco.mk    Ring-reset ECO of the base's routed top
 # ----------------------------------------------------------------------
 
+# Release base-1.1's ECO, which the Makefile of commit 264493b includes
+# and runs as make signoff REVISION=base_eco. The base's RTL now holds
+# the fix of eco/ring_in_ready.patch, its layout is built anew with it,
+# and the Makefile no longer includes this file. It is kept with
+# flow/base_eco/, eco/, signoff/flow_classifier_base_eco.toml and
+# design_base_eco.json as the record of that ECO; run it from a checkout
+# of 264493b.
+
 ifeq ($(REVISION),base_eco)
 
 # ----------------------------------------------------------------------

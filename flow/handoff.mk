@@ -18,7 +18,6 @@ TOP_CORNERS = slow typical fast
 LIB_KEY     = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))_LIB_FILES
 TOP_VIEW_INPUTS = flow/scripts/top_abstract.tcl flow/scripts/top_power.tcl flow/scripts/top_view.py \
                   flow/scripts/view_arcs.py $(TOP_SDC)
-# The partition's sign-off folder may carry a suffix of its own (base_eco.mk)
 ENGINE_SUFFIX ?= $(SIGNOFF_SUFFIX)
 ACTIVITY = $(SIGNOFF_OUT)/$(1)$(if $(filter tree_engine,$(1)),$(ENGINE_SUFFIX),$(SIGNOFF_SUFFIX))/activity/activity.tcl
 
