@@ -87,8 +87,9 @@ pin sides, macro orientation, chains, routing layers and the SLVT share),
 and `signoff run --early` on the placed partition and on the top's
 netlist. It also runs the model's tests, the final revision's saturation
 run and the one-period ring reset on both tops. Three jobs run side by
-side, each flow on `CI_CORES` (4) threads. Its time is given in the
-closing section below.
+side, each flow on `CI_CORES` (4) threads. It passed in 514 s from a
+clean clone of 30aceff with an empty HOME, beside a release run on 14
+threads.
 
 | Command | Result |
 |---|---|
