@@ -55,6 +55,46 @@ the damaged inputs is committed. The runs are listed below.
      - "4680 unknown", ``four_state: FAIL``, against 0 unknown and PASS
        with the resets applied (RTL of commit e6e3b05, 1 min 50 s each)
 
+The checks that ``make ci`` runs on the final revision, and the CI mode
+of the floorplan check on it, were seen to fail on the damaged inputs
+below, each in a scratch clone of 22a2870 with 84e70b6's ``Makefile``
+(same RTL as cc767a0), on 3 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Damaged input
+     - Result
+   * - ``flow/checks/check_floorplan.tcl`` with ``CHECK_REVISION=final``
+       and ``CHECK_CI=1``, as ``make ci`` runs it
+     - the final partition's placed database with each of its 18,726 LVT
+       and RVT cells swapped to its SLVT twin
+     - "FAIL  vt  20406 of 20406 cells SLVT (100.0%, at most 35%)", every
+       other item passing, exit status 2
+   * - ``make REVISION=final ci-flow`` (the final job of ``make ci``)
+     - ``rtl/final/tree_engine.sv`` with its ring stop instance renamed
+       from ``u_ring_stop`` to ``u_stop``, which the partition's SDC names
+     - the partition's floorplan stopped at the SDC read, "no register
+       matches u_ring_stop[./]u_(ring_rst|echo|request)_sync[./]stage1",
+       exit status 2, so the early run had no placed database
+   * - ``signoff run signoff/flow_classifier_final.toml --early`` on the
+       final top's netlist (the final job of ``make ci``)
+     - ``rtl/final/flow_classifier.sv`` with ``u_core_reset_sync``
+       renamed to ``u_core_rst_sync``, which the top's SDC names
+     - SIGNOFF FAIL, "failed: sdc, constrained, exceptions", each on "no
+       register matches u_core_reset_sync[./]stage1", exit status 1
+   * - ``signoff run signoff/flow_classifier_final.toml --only coverage``
+       (part of ``ci-signoff``)
+     - ``rtl/final/engine_registers.sv`` with 64 read addresses added
+       that no run of the bench reads
+     - SIGNOFF FAIL, lines 87.3% and branches 74.7% against 90%, exit
+       status 1
+
+The mutants check of the final top, also new in ``make ci``, was not run
+on a damaged input.
+
 2. Not yet demonstrated
 =======================
 
