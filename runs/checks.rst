@@ -57,8 +57,10 @@ the damaged inputs is committed. The runs are listed below.
 
 The checks that ``make ci`` runs on the final revision, and the CI mode
 of the floorplan check on it, were seen to fail on the damaged inputs
-below, each in a scratch clone of 22a2870 with 84e70b6's ``Makefile``
-(same RTL as cc767a0), on 3 threads.
+below, on 2 or 3 threads: the first on a copy of the final partition
+placed by ``make REVISION=final ci-early`` in a working checkout of
+84e70b6's files, the others each in a scratch clone of 22a2870 with
+84e70b6's ``Makefile`` (the RTL of cc767a0 in both).
 
 .. list-table::
    :header-rows: 1
