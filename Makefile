@@ -61,7 +61,9 @@ else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
 PIN_SCRIPTS     = flow/$(1)/pins.tcl
-TOP_ECO         = flow/flow_classifier/eco.tcl
+# The base top's ECO is eco.tcl with a hold margin of its own
+TOP_ECO         = flow/flow_classifier/eco_base.tcl
+TOP_ECO_INPUTS  = flow/flow_classifier/eco.tcl
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
