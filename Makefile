@@ -60,10 +60,17 @@ REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engin
 else ifeq ($(REVISION),base)
 BUILD     := $(CURDIR)/build/flow
 RTL       := $(sort $(wildcard rtl/*.sv))
-PIN_SCRIPTS     = flow/$(1)/pins.tcl
-# The base top's ECO is eco.tcl with a hold margin of its own
-TOP_ECO         = flow/flow_classifier/eco_base.tcl
-TOP_ECO_INPUTS  = flow/flow_classifier/eco.tcl
+# The base top keeps the pins of release base-1.0, which the final
+# revision keeps as well, from the committed places file. The partition's
+# pin script places its pins the same way at every run.
+PIN_SCRIPTS     = $(if $(filter flow_classifier,$(1)),flow/scripts/frozen_pins.tcl $(call PIN_PLACES,$(1)),flow/$(1)/pins.tcl)
+REVISION_TOP    = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/scripts/frozen_pins.tcl \
+                  PIN_PLACES_FILE=$(CURDIR)/$(call PIN_PLACES,flow_classifier)
+TOP_ECO         = flow/flow_classifier/eco.tcl
+# A second pass repairs hold on sign-off's extraction of the first
+# pass's routed top (eco_hold.tcl)
+TOP_ECO_HOLD    = flow/flow_classifier/eco_hold.tcl
+TOP_ECO_INPUTS  = $(TOP_ECO_HOLD)
 else
 $(error REVISION is base or final, not $(REVISION))
 endif
@@ -245,7 +252,8 @@ ECO_DIR = $(BUILD)/$(1)/results/asap7/$(1)/eco
 # run here alone, with the level's final.* links set back to the routed
 # database first. Arguments: level, ECO script, extra ORFS settings, and
 # anything as a fourth to take sign-off's extraction, and files that the
-# script sources as a fifth.
+# script sources as a fifth, and a second pass's script as a sixth, which
+# reads sign-off's extraction of the first pass's routed database.
 ECO_PARASITICS = $(BUILD)/$(1)/eco_parasitics
 
 define ECO_STAGE
@@ -259,6 +267,10 @@ $(BUILD)/$(1)/stamp/eco.done: $(BUILD)/$(1)/stamp/eco.hash
 	$(if $(4),signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml --only parasitics --out $(call ECO_PARASITICS,$(1)))
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco CORNERS='slow typical fast' ECO_SOURCE=$(call RESULTS,$(1)) \
 	  ECO_PARASITICS=$(call ECO_PARASITICS,$(1))/parasitics RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=6_0_eco run
+	$(if $(6),ln -sf results/asap7/$(1)/eco/6_1_fill.odb $(BUILD)/$(1)/final.odb)
+	$(if $(6),signoff run signoff/$(1)$(SIGNOFF_SUFFIX).toml --only parasitics --out $(call ECO_PARASITICS,$(1))_hold)
+	$(if $(6),$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco CORNERS='slow typical fast' ECO_HOLD_DB=$(call ECO_DIR,$(1))/6_1_fill.odb \
+	  ECO_PARASITICS=$(call ECO_PARASITICS,$(1))_hold/parasitics RUN_SCRIPT=$(CURDIR)/$(6) RUN_LOG_NAME_STEM=6_0_eco_hold run)
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
 	$(call ORFS,$(1)) $(3) FLOW_VARIANT=eco do-gds
 	cp $(call ECO_DIR,$(1))/6_1_fill.sdc $(call ECO_DIR,$(1))/6_final.sdc
@@ -271,7 +283,7 @@ $(1)-eco: $(BUILD)/$(1)/stamp/eco.done
 endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
-$(eval $(call ECO_STAGE,flow_classifier,$(TOP_ECO),ENGINE_VIEWS=$(ENGINE_VIEWS),signoff,$(TOP_ECO_INPUTS)))
+$(eval $(call ECO_STAGE,flow_classifier,$(TOP_ECO),ENGINE_VIEWS=$(ENGINE_VIEWS),signoff,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD)))
 
 # ----------------------------------------------------------------------
 # Views of the partition
