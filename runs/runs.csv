@@ -69,3 +69,6 @@ ms-14,flow_classifier,fafeec4,signoff,-0.010,-0.010,,,0,,"make signoff REVISION=
 ms-15,flow_classifier,7e65cfe,signoff,0.0075,0,0.0072,,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-12's build, exit 2 in 4,002 s: ECO with two repeaters and their nets lifted to M5 (2,119 s, route clean); partition SIGNOFF PASS; top met every timing item (setup +7.5 ps at SS, scan link +12.1 ps, hold +7.2 ps at FF) but failed on the pending row left over the link; own checks pass (flat +7.1/+6.3 ps, ports 1.58 um, 0.31 fF); handoff, model check (+5.4/+2.9/+1.7 ps) and SDC check exit 0"
 ms-16,flow_classifier,965c16b,signoff,,,,,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-15's build (every stage built), exit 2 in 2,307 s: partition SIGNOFF PASS, every own check passes, handoff, model and SDC checks exit 0; top SIGNOFF FAIL on levels and record, since its sign-off started beside the partition's and found no report of it (power 13.6 mW without the partitions); fix: the top waits for the partition's run"
 ms-17,flow_classifier,6235fb4,signoff,0.0075,0,0.0072,0,0,,"make signoff REVISION=final NUM_CORES=12 from a clean clone on ms-16's build (every stage built, no layout stage ran), exit 0 in 2,301 s: SIGNOFF PASS of tree_engine_final (29 items) and flow_classifier_final (30 items), every own check exit 0; make handoff, handoff-model-check and handoff-sdc-check exit 0; release 1.1.1. Its reports were lost with its build before they were read: the figures are those ms-15 read on the same databases, cell area not read"
+ms-18,flow_classifier,cc767a0,signoff,0.0479,0,-0.0033,0,0,1972.9,"make release NUM_CORES=7 SIGNOFF_FLAGS=--record from a clean clone and an empty build, exit 2 in 8,391 s: new layouts of both revisions with the desc_ready mend; both partitions SIGNOFF PASS with their release figures; reset_edges passed on RTL and both netlists at both tops; base top SIGNOFF FAIL on slack alone (hold -3.3 ps at FF into g_ram[1] wd_in, capture clock 12.1 ps later in sign-off than in the ECO after an ECO net ran beside clk_record2_repeat2, 8.6 fF of coupling); final top SIGNOFF FAIL on frozen alone (163 base pins moved by the new base layout), setup +18.6 ps, hold +4.3 ps, desc_ready output setup +104.3 ps; hand-off and its checks exit 0"
+eco-b2,flow_classifier,77421b1,eco,,,-0.0001,,,,"base top ECO of ms-18 again with a hold margin of 20 ps: 9,077 nets routed again, signoff --only slack hold -0.087 ps at FF (g_ram[1] wd_in[21])"
+eco-b3,flow_classifier,6f148c6,eco,0.0278,,0.0089,,,,"second ECO pass on eco-b2 (eco_hold.tcl: sign-off extraction, hold alone with 8 ps): 3 delay cells, 31 nets routed again; signoff --only slack all 36 items pass, hold +8.9 ps at FF, setup +27.8 ps at SS"
