@@ -3,11 +3,12 @@
 # ----------------------------------------------------------------------
 
 # desc_ready is ready_q ANDed with the core reset synchronizer's output,
-# and ready_q's next state also takes that output. This reports, on the
-# routed top with its extraction, the worst path into the port (output
-# delay 650 ps of the 1,000 ps period) and the worst path from the
-# synchronizer into ready_q: setup at SS, hold at FF. Any negative slack
-# fails the run.
+# and ready_q's next state also takes that output. The output is the
+# synchronizer's last register, stage2, which synthesis names after its
+# output, rst_sync_n. This reports, on the routed top with its
+# extraction, the worst path into the port (output delay 650 ps of the
+# 1,000 ps period) and the worst path from the synchronizer into ready_q:
+# setup at SS, hold at FF. Any negative slack fails the run.
 
 if { [llength $::env(CORNERS)] != 1 } {
   error "desc_ready_timing: one corner a session, not $::env(CORNERS)"
@@ -44,7 +45,7 @@ proc one_register { pattern } {
 
 set check      [expr { $timing_corner == "slow" ? "max" : "min" }]
 set ready_reg  [one_register {u_descriptor_input[./]ready_q}]
-set sync_reg   [one_register {u_core_reset_sync[./]stage2}]
+set sync_reg   [one_register {u_core_reset_sync[./](stage2|rst_sync_n)}]
 set fields     {slew cap input_pin fanout}
 set failures   0
 
