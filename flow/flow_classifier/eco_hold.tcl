@@ -12,8 +12,8 @@
 # net clk_record2_repeat2 and added 8.6 fF of coupling to it. A first pass
 # with a 20 ps margin changed 9,077 nets and still left one endpoint at
 # -0.1 ps. This pass reads sign-off's extraction of the first pass's
-# routed top, repairs hold alone with the base's 8 ps, and routes only
-# what it changes.
+# routed top and, if hold misses there, repairs hold alone with the
+# base's 8 ps and routes only what it changes.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -42,6 +42,16 @@ proc report_slack { label } {
 
 report_slack "before"
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
+
+# The pass changes the routed top only where sign-off's extraction finds
+# a hold miss. Otherwise the first pass's database stands as it is: in
+# run ms-20 the first pass read +3.9 ps there, two delay cells did not
+# raise it, and the incremental global route of their 69 nets stopped on
+# congestion (GRT-0116).
+if { [worst_slack -min] >= 0 } {
+  puts "eco_hold: no hold miss in sign-off's extraction, the first pass stands"
+  exit 0
+}
 
 remove_fillers
 global_route -start_incremental
