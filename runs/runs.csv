@@ -72,3 +72,5 @@ ms-17,flow_classifier,6235fb4,signoff,0.0075,0,0.0072,0,0,,"make signoff REVISIO
 ms-18,flow_classifier,cc767a0,signoff,0.0479,0,-0.0033,0,0,1972.9,"make release NUM_CORES=7 SIGNOFF_FLAGS=--record from a clean clone and an empty build, exit 2 in 8,391 s: new layouts of both revisions with the desc_ready mend; both partitions SIGNOFF PASS with their release figures; reset_edges passed on RTL and both netlists at both tops; base top SIGNOFF FAIL on slack alone (hold -3.3 ps at FF into g_ram[1] wd_in, capture clock 12.1 ps later in sign-off than in the ECO after an ECO net ran beside clk_record2_repeat2, 8.6 fF of coupling); final top SIGNOFF FAIL on frozen alone (163 base pins moved by the new base layout), setup +18.6 ps, hold +4.3 ps, desc_ready output setup +104.3 ps; hand-off and its checks exit 0"
 eco-b2,flow_classifier,77421b1,eco,,,-0.0001,,,,"base top ECO of ms-18 again with a hold margin of 20 ps: 9,077 nets routed again, signoff --only slack hold -0.087 ps at FF (g_ram[1] wd_in[21])"
 eco-b3,flow_classifier,6f148c6,eco,0.0278,,0.0089,,,,"second ECO pass on eco-b2 (eco_hold.tcl: sign-off extraction, hold alone with 8 ps): 3 delay cells, 31 nets routed again; signoff --only slack all 36 items pass, hold +8.9 ps at FF, setup +27.8 ps at SS"
+ms-19,flow_classifier,6f148c6,eco,,,,,,,"make release NUM_CORES=7 on ms-18's build: base top from placement with base-1.0's pins; stopped in the base ECO since the new desc_ready own check named the synchronizer register stage2 (rst_sync_n after synthesis)"
+ms-20,flow_classifier,01f3228,eco,,,,,,,"make release NUM_CORES=7 on ms-19's build: base ECO failed after 1,419 s, its second pass's incremental global route stopped on congestion (GRT-0116) after two delay cells that did not raise hold (+3.9 ps in sign-off's extraction); stopped"
