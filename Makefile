@@ -53,9 +53,6 @@ REVISION_STAMP  = $(subst $(CURDIR)/,,$(FINAL_PARTITION) $(ECO_TOP))
 TOP_PLACE       = flow/flow_classifier/place_ports.tcl
 TOP_ECO         = flow/flow_classifier/eco_final.tcl
 TOP_ECO_INPUTS  = flow/flow_classifier/eco.tcl flow/flow_classifier/eco_repeaters.tcl
-# After the ECO, the nets that the router's own check finds at fault are
-# routed again (route_fix.tcl)
-TOP_ROUTE_FIX   = flow/flow_classifier/route_fix.tcl
 TOP_CHECKS      = flow_classifier-ports
 REVISION_TOP    = ENGINE_VIEWS=$(EARLY_VIEWS) ADDITIONAL_GDS=$(BUILD)/tree_engine/final.gds \
                   SCAN_PARTITION_CHAINS=$(BUILD)/tree_engine/scan_chains.txt $(ECO_TOP) \
@@ -287,22 +284,6 @@ endef
 
 $(eval $(call ECO_STAGE,tree_engine,flow/scripts/eco.tcl,))
 $(eval $(call ECO_STAGE,flow_classifier,$(TOP_ECO),ENGINE_VIEWS=$(ENGINE_VIEWS),signoff,$(TOP_ECO_INPUTS),$(TOP_ECO_HOLD)))
-
-# The top's route repair after its ECO, on the ECO's own results, whose
-# final report and GDS are then made again
-ifneq ($(TOP_ROUTE_FIX),)
-$(eval $(call STAMP,flow_classifier,route_fix,$(TOP_ROUTE_FIX) flow/scripts/final_pre.tcl,$(BUILD)/flow_classifier/stamp/eco.done))
-
-$(BUILD)/flow_classifier/stamp/route_fix.done: $(BUILD)/flow_classifier/stamp/route_fix.hash
-	$(call ORFS,flow_classifier) ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_VARIANT=eco \
-	  RUN_SCRIPT=$(CURDIR)/$(TOP_ROUTE_FIX) RUN_LOG_NAME_STEM=6_0_route_fix run
-	$(call ORFS,flow_classifier) ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_VARIANT=eco \
-	  PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/scripts/final_pre.tcl do-6_report
-	$(call ORFS,flow_classifier) ENGINE_VIEWS=$(ENGINE_VIEWS) FLOW_VARIANT=eco do-gds
-	cp $< $@
-
-flow_classifier-eco: $(BUILD)/flow_classifier/stamp/route_fix.done
-endif
 
 # ----------------------------------------------------------------------
 # Views of the partition

@@ -2,12 +2,17 @@
 # route_fix.tcl    Nets that the final top's ECO route left with faults
 # ----------------------------------------------------------------------
 
+# Not a stage of the flow. Run eco-f1 ran it once on run ms-18's final
+# top (runs/eco-f1.rst): its first round ended with no fault in the
+# router's own count and 91 in drt::check_drc's, so the two checks
+# disagree, and the question stays open (README, Open).
+
 # The ECO's detailed route can end with faults that it no longer reduces.
 # In run ms-18 it stopped with DRT-1231, routed every net again from the
 # guides (eco_route.tcl), and ended its 64 passes with 303 faults, all
 # but a few in the channel between the record SRAM columns, 303 from its
 # 4th pass on. Sign-off's DRC did not report them; drt::check_drc on the
-# ECO's final database found 136. This stage reads the ECO's routed
+# ECO's final database found 136. This script reads the ECO's routed
 # database, takes the wires off every signal net that a fault of the
 # router's own check names, and routes those nets again with the rest of
 # the routing standing, up to three rounds. It fails if any fault is left.
