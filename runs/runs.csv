@@ -74,3 +74,4 @@ eco-b2,flow_classifier,77421b1,eco,,,-0.0001,,,,"base top ECO of ms-18 again wit
 eco-b3,flow_classifier,6f148c6,eco,0.0278,,0.0089,,,,"second ECO pass on eco-b2 (eco_hold.tcl: sign-off extraction, hold alone with 8 ps): 3 delay cells, 31 nets routed again; signoff --only slack all 36 items pass, hold +8.9 ps at FF, setup +27.8 ps at SS"
 ms-19,flow_classifier,6f148c6,eco,,,,,,,"make release NUM_CORES=7 on ms-18's build: base top from placement with base-1.0's pins; stopped in the base ECO since the new desc_ready own check named the synchronizer register stage2 (rst_sync_n after synthesis)"
 ms-20,flow_classifier,01f3228,eco,,,,,,,"make release NUM_CORES=7 on ms-19's build: base ECO failed after 1,419 s, its second pass's incremental global route stopped on congestion (GRT-0116) after two delay cells that did not raise hold (+3.9 ps in sign-off's extraction); stopped"
+eco-f1,flow_classifier,d624c6a,eco,,,,,303,,"final top of ms-18: its ECO route ended with 303 router faults after DRT-1231 and a route of every net from the guides; sign-off routing and DRC pass; drt::check_drc 136 faults (no short); route_fix.tcl rerouted the 51 named nets, router 0 faults, check_drc 91; open, script out of the flow (e9ba2f3)"
