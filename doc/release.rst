@@ -651,8 +651,12 @@ NOR3 in the place of the NOR2 that drove the port's buffer and a BUFx2
 on the new branch, both in former fill cells, and routes five nets again.
 The partition, the pins, the outline, the clock tree and every other
 cell stay as in base-1.0, whose RTL, scripts and stage stamps are
-unchanged. ``make signoff REVISION=base_eco`` builds base-1.0's routed
-top if it is not built, applies the ECO and signs it off.
+unchanged. In a checkout of 264493b, ``make signoff REVISION=base_eco``
+builds base-1.0's routed top if it is not built, applies the ECO and
+signs it off. From release base-1.2 on, the base's RTL holds the fix and
+its layout is built with it, so later Makefiles no longer include
+``flow/base_eco.mk``, which stays in the tree with ``flow/base_eco/``,
+``eco/`` and ``signoff/flow_classifier_base_eco.toml`` (section 10).
 
 Run eco-b1 ran the ECO, ``signoff run signoff/flow_classifier_base_eco.toml``,
 the own checks and the hand-off one at a time in one build. Sign-off gave
@@ -676,3 +680,100 @@ and ``make handoff-model-check`` ended with exit status 0, the model
 within 22.6 ps at SS, 14.3 ps at TT and 9.7 ps at FF (``scan_in[2]``
 hold). Its SDC check ended with exit status 0 too, and the checkout stayed
 unchanged for the whole run.
+
+10. Releases base-1.2 and 1.2
+=============================
+
+10.1 What is released
+---------------------
+
+Both revisions with ``desc_ready`` held low through a core reset of one
+``clk`` period (interface section 8.1), in new layouts of their tops.
+``ready_q`` in ``rtl/descriptor_input.sv``, shared by both revisions, also
+takes the core reset synchronizer's output, so it is low in every cycle
+where the distributed reset is, and ``desc_ready`` keeps its form
+``ready_q & rst_sync_n``: no path from the distributed reset register
+reaches the port. The base's RTL also holds the ``ring_in_ready`` term of
+base-1.1's ECO (``eco/ring_in_ready.patch``), so base-1.2 keeps that fix
+in a new layout, and ``make base-short-ring-reset`` passes and runs in CI.
+
+The partitions are unchanged: their RTL and stage stamps are those of
+base-1.0 and release 1.1, and both were built again from the RTL with the
+same figures. The base top places its pins from
+``flow/flow_classifier/pin_places.txt``, base-1.0's places, as the final
+top does, so the final revision's ``[frozen]`` check holds against the
+new base layout. The base top's ECO has a second pass
+(``flow/flow_classifier/eco_hold.tcl``) that repairs hold on sign-off's
+extraction of the first pass's routed top where a miss is found there;
+in the released top it found none (+3.9 ps) and left the first pass's
+database as it was.
+
+base-1.1's ECO (``flow/base_eco.mk``, ``flow/base_eco/``, ``eco/`` and
+``signoff/flow_classifier_base_eco.toml``) is no longer in the build and
+runs from a checkout of 264493b (section 9).
+
+10.2 Runs
+---------
+
+======  =======  ==================================================
+Run     Commit   Result
+======  =======  ==================================================
+ms-18   cc767a0  ``make release`` from an empty build: partitions
+                 SIGNOFF PASS; base top failed hold at FF (-3.3 ps);
+                 final top failed ``[frozen]`` alone, the new base
+                 top's pins having moved (``runs/ms-18.rst``)
+eco-b2  77421b1  base ECO of ms-18's top with a 20 ps hold margin:
+                 -0.1 ps left (``runs/eco-b2.rst``)
+eco-b3  6f148c6  second pass on eco-b2 with sign-off's extraction:
+                 every slack item passed (``runs/eco-b2.rst``)
+ms-19   6f148c6  stopped, the new ``desc_ready`` own check named the
+                 synchronizer register wrongly (``runs/ms-19.rst``)
+ms-20   01f3228  stopped, the base ECO's second pass stopped on
+                 global route congestion (``runs/ms-19.rst``)
+eco-f1  d624c6a  router faults of the final top's ECO route, and a
+                 route repair trial left out of the flow
+                 (``runs/eco-f1.rst``)
+ms-21   d624c6a  base-1.2 (``runs/ms-21.rst``)
+ms-22   e9ba2f3  1.2 (``runs/ms-21.rst``)
+======  =======  ==================================================
+
+Runs ms-21 and ms-22 each cloned their commit into a new folder and ran
+there, with ``git status`` empty before, ``make signoff`` of their
+revision with ``NUM_CORES=7 SIGNOFF_FLAGS=--record``, then ``make
+handoff``, ``handoff-model-check`` and ``handoff-sdc-check``. The build of
+ms-21 held copies of ms-20's base levels, in which every stage up to the
+top's routed database stood, so the top's ECO and everything after it
+ran. The build of ms-22 held copies of the final levels of ms-18 (carried
+through ms-19 and ms-20, with no stage run again) and of ms-21's base
+levels, so only sign-off, the own checks and the hand-off ran. The only
+file that changed in either checkout was ``runs/signoff.csv``, written by
+``--record``; the two files were merged into the committed one.
+
+Release base-1.2 is released at d624c6a, judged by run ms-21: ``make
+signoff`` exit 0 in 3,096 s, SIGNOFF PASS of ``tree_engine`` (27 items)
+and ``flow_classifier`` (28 items), every own check passing. Release 1.2
+is released at e9ba2f3, judged by run ms-22: ``make signoff
+REVISION=final`` exit 0 in 1,913 s, SIGNOFF PASS of
+``tree_engine_final`` (28 items) and ``flow_classifier_final`` (29
+items, ``[frozen]`` 0 changes of ports, pins, pin order and outline
+against base-1.2), every own check passing. The base's stage stamps are
+the same at both commits. In both runs ``make handoff``,
+``handoff-model-check`` and ``handoff-sdc-check`` ended with exit status
+0: the base top's Liberty within 24.7 ps of the routed top at SS, the
+final top's within 4.3 ps, and the SDC checks PASS (``runs/ms-21.rst``).
+
+10.3 Open at the release
+------------------------
+
+* The final top's ECO route ended with 303 faults in the router's own
+  count after it had routed every net again on ``DRT-1231``; sign-off's
+  routing and DRC checks pass the top, and ``drt::check_drc`` reads 136
+  faults on it (``runs/eco-f1.rst``). Whether those are real faults was
+  not found.
+* ``eco_route.tcl`` checks that every net is routed but not the router's
+  final fault count.
+* The final partition's main route ended with 2 faults in the router's
+  count, in release 1.1 as in 1.2 (same partition); sign-off passes it.
+* The base top's ECO second pass reads the three scan-enable paths into
+  the ring synchronizers at -25.6 ps of setup, as flow.sdc leaves them;
+  sign-off holds those ports constant and does not time them.

@@ -2,20 +2,20 @@ name,figure,value
 flow_classifier,bench_tree_depth,16
 flow_classifier,bench_trigger_latency_cycles,33
 flow_classifier,bench_verdicts_per_1000_cycles,500
-flow_classifier,cell_area_um2,1971.78
+flow_classifier,cell_area_um2,1974.93
 flow_classifier,core_area_um2,118853
 flow_classifier,die_area_um2,119012
 flow_classifier,excepted_endpoints,1512
 flow_classifier,exceptions,28
-flow_classifier,hold_slack_ns,0.004384
+flow_classifier,hold_slack_ns,0.004233
 flow_classifier,latency_bound_slack_cycles,1
 flow_classifier,max_delays_ns,11
 flow_classifier,period_ns,1
-flow_classifier,power_mw,212.625
-flow_classifier,setup_slack_ns,0.022316
-flow_classifier,synth_cells,9968
+flow_classifier,power_mw,212.628
+flow_classifier,setup_slack_ns,0.018861
+flow_classifier,synth_cells,9999
 flow_classifier,timed_endpoints,12414
-flow_classifier,wire_length_um,159725
+flow_classifier,wire_length_um,158450
 flow_classifier_base_eco,bench_tree_depth,16
 flow_classifier_base_eco,bench_trigger_latency_cycles,33
 flow_classifier_base_eco,bench_verdicts_per_1000_cycles,500
@@ -50,22 +50,22 @@ flow_classifier_final,bench_trigger_latency_cycles,33
 flow_classifier_final,bench_unknown_verdicts,0
 flow_classifier_final,bench_verdicts_per_1000_cycles,500
 flow_classifier_final,bench_workload_triggers,80
-flow_classifier_final,cell_area_um2,1998.22
+flow_classifier_final,cell_area_um2,2007.96
 flow_classifier_final,core_area_um2,118853
 flow_classifier_final,die_area_um2,119012
 flow_classifier_final,double_burst_missed,0
 flow_classifier_final,double_burst_uncounted,0
 flow_classifier_final,excepted_endpoints,1512
 flow_classifier_final,exceptions,28
-flow_classifier_final,hold_slack_ns,0.007709
+flow_classifier_final,hold_slack_ns,0.004261
 flow_classifier_final,latency_bound_slack_cycles,1
 flow_classifier_final,max_delays_ns,11
 flow_classifier_final,period_ns,1
-flow_classifier_final,power_mw,221.272
-flow_classifier_final,setup_slack_ns,0.027494
-flow_classifier_final,synth_cells,9887
+flow_classifier_final,power_mw,221.288
+flow_classifier_final,setup_slack_ns,0.01861
+flow_classifier_final,synth_cells,9976
 flow_classifier_final,timed_endpoints,12414
-flow_classifier_final,wire_length_um,159594
+flow_classifier_final,wire_length_um,158706
 tree_engine,bench_tree_depth,16
 tree_engine,bench_trigger_latency_cycles,33
 tree_engine,bench_verdicts_per_1000_cycles,500

@@ -14,10 +14,11 @@ SEC-DED code in the base's outlines, pins and macros.
 
 <img src="doc/images/flow_classifier_final_routed.png" width="360" alt="flow_classifier, final revision, routed">
 
-The final revision's top after its ECO in run ms-15, for release 1.1.1: the
-four partitions in the east, the record SRAMs in two columns in the west,
-and the ports on the west, south and east edges, each with its buffer at
-the pin.
+The final revision's top after its ECO, release 1.2 (built in run ms-18,
+judged in run ms-22): the four partitions in the east, the record SRAMs in
+two columns in the west, and the ports on the west, south and east edges,
+each with its buffer at the pin. The white crosses between the SRAM
+columns are the router's unresolved faults of the ECO's route (Open).
 
 ## Status
 
@@ -29,6 +30,8 @@ the pin.
 | `1.1` | final, area recovered | 84e54f0 (checks at 3603147) | `make signoff REVISION=final`, run ms-9; `make handoff` of both revisions | SIGNOFF PASS at both levels, every own check of `make signoff` passes; partition starts at 53.2%; hand-off views built, the base's checks pass | the final top's Liberty misses its model check at SS by 0.8 ps at two ports; the FR-19 findings (`doc/release.rst` section 4.4) |
 | `1.1.1` | final, ports at their pins | 6235fb4 | `make signoff REVISION=final` and hand-off from a clean checkout, run ms-17 (earlier runs ms-10 to ms-16 at fa91ee3 to 965c16b) | SIGNOFF PASS at both levels, every own check, hand-off, model and SDC checks exit 0; on the same databases ms-15 read top setup +7.5 ps at SS, the scan link into `u_engine3` +12.1 ps, hold +7.2 ps at FF, ports within 1.58 um and 0.31 fF, model within 5.4 ps at SS, TT and FF | `desc_ready` rises inside a core reset of one `clk` period |
 | `base-1.1` | base, ring-reset ECO on base-1.0's routed top | 264493b | `make signoff REVISION=base_eco` from a clean checkout, run mb-2 (exit 0, 2,575 s on a build holding base-1.0's levels); run eco-b1 | SIGNOFF PASS of the ECO's top (30 items; frozen: 2 cells added, 1 removed, 5 nets), every own check passes, the one-period ring reset passes; hand-off, model and SDC checks pass | `desc_ready` rises inside a core reset of one `clk` period |
+| `base-1.2` | base, `desc_ready` through a one-period core reset, new top layout with base-1.0's pins | d624c6a | `make signoff` and hand-off from a clean checkout, run ms-21 (earlier ms-18 to ms-20) | SIGNOFF PASS at both levels (27 and 28 items), every own check passes; top setup +18.9 ps at SS, hold +4.2 ps at FF, `desc_ready` +79.5 ps of its 350 ps budget; hand-off, model (within 24.7 ps) and SDC checks exit 0 | none of its own |
+| `1.2` | final, `desc_ready` through a one-period core reset, new top layout | e9ba2f3 | `make signoff REVISION=final` and hand-off from a clean checkout, run ms-22 (layout of ms-18) | SIGNOFF PASS at both levels (28 and 29 items, `[frozen]` 0 changes against base-1.2), every own check passes; top setup +18.6 ps at SS, hold +4.3 ps at FF, `desc_ready` +104.3 ps; hand-off, model (within 4.3 ps) and SDC checks exit 0 | the router's faults of the top's ECO route (Open) |
 
 Release 1.1 builds the final partition in the decode-first form with SLVT
 cells on its stage path (`doc/final_revision.rst` section 3.3). It starts
@@ -42,18 +45,19 @@ sign-off reports as not applicable and the history of closed items.
 
 ## Targets and results
 
-Figures are from run ms-7 (base), a whole `make signoff` from a clean
-checkout of tag `1.0`, and run ms-9 (final revision, release 1.1), a whole
-`make signoff REVISION=final` from a clean checkout (`runs/ms-9.rst`),
-both on 6 threads, unless another run is named. Sign-off figures are
+Figures are from run ms-21 (base-1.2, `make signoff` from a clean
+checkout of d624c6a) and run ms-22 (release 1.2, `make signoff
+REVISION=final` from a clean checkout of e9ba2f3), both on 7 threads,
+unless another run is named. The partitions are those of base-1.0 and
+release 1.1, rebuilt with the same figures. Sign-off figures are
 extracted and judged by `signoff`.
 
 | Target | Specified | Base | Final revision |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS | setup +12.1 ps, stage path +165.0 ps (te-f2) | setup +47.8 ps |
-| core clock, top | 1.0 GHz at SS | setup +22.3 ps | setup +27.5 ps |
-| hold | 0 ps at SS and FF | partition +6.1 ps, top +4.4 ps at FF | partition +6.3 ps, top +7.7 ps at FF |
-| flat timing | both levels | setup +25.8 ps, hold +4.4 ps at FF | setup +30.6 ps, hold +6.3 ps at FF |
+| core clock, top | 1.0 GHz at SS | setup +18.9 ps | setup +18.6 ps |
+| hold | 0 ps at SS and FF | partition +6.1 ps, top +4.2 ps at FF | partition +6.3 ps, top +4.3 ps at FF |
+| flat timing | both levels | setup +22.0 ps, hold +4.2 ps at FF | setup +24.9 ps, hold +4.3 ps at FF |
 | trigger latency | at most 34 cycles at depth 16 | 33 | 33 |
 | throughput | 500 verdicts per 1,000 cycles | 500 | 500 |
 | partition start utilization | 54% +- 1.5 for the final revision | 51.2% | 53.2% (57.1% in 1.0) |
@@ -63,10 +67,10 @@ extracted and judged by `signoff`.
 | power at SS, workload | none | 212.6 mW | 221.3 mW |
 | full scan | every flop | 3 + 9 chains shift through | 3 + 9 chains shift through |
 | coverage | 90% of lines and branches | 99.3% and 99.1%, 97.3% and 95.9% | 100% and 100%, 97.3% and 96.0% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20; 26 of 30, 19 of 20 | 27 of 30, 18 of 20; 26 of 30, 19 of 20 |
+| mutants | 26 of 30, 14 of 20 | partition 28 of 30, 17 of 20; top 26 of 30, 19 of 20 | partition 27 of 30, 18 of 20; top 26 of 30, 19 of 20 |
 | single-bit errors | corrected, verdict unchanged | none | every position, 0 changed verdicts |
 | double-bit errors | verdict unknown, counted | none | 71 cases and an 80-vector burst, all unknown and counted |
-| bench time | 40 s | 27.9 s | 47.0 s at the top, a miss (45 to 77 s over earlier runs) |
+| bench time | 40 s | 56.7 s at the top in ms-21 beside other runs, a miss (27.9 s in ms-7) | 108.2 s at the top in ms-22 beside other runs, a miss (45 to 77 s over earlier runs) |
 
 Run records are in `runs/`, with their table in `runs/runs.csv`.
 
@@ -96,7 +100,6 @@ threads.
 | `make signoff` | the base from sources to GDS, `signoff run` at each level and every own check |
 | `make signoff REVISION=final` | the same for the final revision, building the base's routed levels beside it for its `[frozen]` check |
 | `make release NUM_CORES=6` | both revisions side by side from a clean checkout, 12 cores (`doc/release.rst` section 5) |
-| `make signoff REVISION=base_eco` | base-1.1: base-1.0's routed top if it is not built, the ring-reset ECO on it (`eco/`, `flow/base_eco/`) and its sign-off and own checks |
 | `make handoff`, `make handoff REVISION=final` | GDS, netlist, SPEF, standalone SDCs, and LEF and Liberty at SS, TT and FF of both levels in `build/handoff/REVISION/` |
 | `make handoff-model-check`, `make handoff-sdc-check` | the top's Liberty against the routed top, and the standalone SDCs against the project's |
 
@@ -104,17 +107,25 @@ Other targets are listed and explained in the `Makefile`.
 
 ## Open
 
-- Every release listed above lets `desc_ready` rise in the cycle ending at
-  E1 + 3 of a core reset of one `clk` period (interface section 8.1), so a
-  descriptor offered there is taken and dropped. The RTL of both revisions
-  is mended from cc767a0 on, where the bench's `reset_edges` run passes in
-  both; new layouts of both revisions at that commit are not yet signed
-  off.
+- The final top's ECO route (release 1.2) ended with 303 faults in the
+  router's own count, after it had routed every net again on
+  `DRT-1231`. Sign-off's routing and DRC checks pass the top;
+  `drt::check_drc` reads 136 faults on it (end-of-line keep-out,
+  spacing, minimum width, no short). A route repair of the named nets
+  ended with none in the router's count and 91 in check_drc's, so it
+  was left out of the flow; which check is right is open
+  (`runs/eco-f1.rst`). `eco_route.tcl` does not fail on the router's
+  final fault count, and the final partition's route ends with 2 faults
+  in that count (since release 1.1).
+- Releases up to 1.1.1 and base-1.1 let `desc_ready` rise in the cycle
+  ending at E1 + 3 of a core reset of one `clk` period; base-1.2 and 1.2
+  do not (`reset_edges` passes on the RTL and on both netlists).
 - base-1.1 (run mb-2) fixes base-1.0's ring-reset erratum by an ECO;
   its hand-off, model check (within 22.6 ps) and SDC check pass. In base-1.0 a
   ring reset of exactly one `ring_clk` period leaves `ring_in_ready` high
-  for a cycle while the stops are in reset (`make base-short-ring-reset`,
-  not in CI), and the integration notes ask for two periods there.
+  for a cycle while the stops are in reset. The base's RTL holds the fix
+  from base-1.2 on, and `make base-short-ring-reset`, which shows it,
+  runs in CI. base-1.1's ECO runs from a checkout of 264493b.
 - Release 1.1 keeps the findings of design review FR-19 on the SLVT
   cells (leakage at SS about 2.6 times, SLVT dummy clock loads). The
   top's hold repair has a setup margin of 25 ps from release 1.1.1 on.
