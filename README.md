@@ -132,9 +132,11 @@ Other targets are listed and explained in the `Makefile`.
 - The final revision's bench takes 45 to 77 s against the guideline of
   40 s, set by its ring frames.
 - The final top's hold at FF is +1.8 ps in release 1.0 (+7.7 ps in 1.1).
-- The final top's mutants leave three survivors that cannot change an
-  output (`tb/test_plan.rst` section 4), and counter saturation in CI
-  starts from deposited values.
+- The final top's mutants leave five survivors in run ms-22: three that
+  cannot change an output and two not analysed (`tb/test_plan.rst`
+  section 4). The final top's mutants check was not shown failing on a
+  damaged input (`runs/checks.rst`). Counter saturation in CI starts
+  from deposited values.
 - The top's Liberty carries one delay table per output, so output hold
   at SS and TT and output setup at FF are read from the other arrival
   (integration notes section 9.3), and its power reads 3.5% to 5.4% below
