@@ -668,8 +668,14 @@ line of another form                     ``line N is not read``
 The shape is read back after ``place_pin``, because the command takes
 microns and rounds a box centre that falls on half a database unit. The
 hook and the level's places file are inputs of the final revision's place
-stamp, so a new places file places the pins again. The base revision
-still uses ``pins.tcl``, and its stamps are unchanged.
+stamp, so a new places file places the pins again. The base's partition
+still uses ``pins.tcl``, which places its pins the same way at every run.
+From release base-1.2 on, the base's top takes its pins from the same
+places file as the final top, because a new base layout (run ms-18) had
+moved 163 of them and the final revision's ``[frozen]`` check failed
+against it; ``flow/flow_classifier/pin_places.txt`` therefore holds
+base-1.0's places, and ``make flow_classifier-pin-places`` writes them
+back unchanged.
 
 ``make LEVEL-pin-check REVISION=final`` compares the name, layer and box of
 every signal pin and the die of the placed database with the base's
