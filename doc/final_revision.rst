@@ -674,8 +674,8 @@ From release base-1.2 on, the base's top takes its pins from the same
 places file as the final top, because a new base layout (run ms-18) had
 moved 163 of them and the final revision's ``[frozen]`` check failed
 against it; ``flow/flow_classifier/pin_places.txt`` therefore holds
-base-1.0's places, which base-1.2 keeps (its ``[frozen]`` check against
-the final top read 0 changes of pins and pin order in run ms-22).
+base-1.0's places, which base-1.2 keeps (the final top's ``[frozen]`` check against
+base-1.2 read 0 changes of pins and pin order in run ms-22).
 
 ``make LEVEL-pin-check REVISION=final`` compares the name, layer and box of
 every signal pin and the die of the placed database with the base's
