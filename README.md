@@ -92,8 +92,7 @@ and `signoff run --early` on the placed partition and on the top's
 netlist. It also runs the model's tests, the final revision's saturation
 run and the one-period ring reset on both tops. Three jobs run side by
 side, each flow on `CI_CORES` (4) threads. It passed in 514 s from a
-clean clone of 30aceff with an empty HOME, beside a release run on 14
-threads.
+clean clone of 3a538f6 with an empty HOME, the machine otherwise idle.
 
 | Command | Result |
 |---|---|
