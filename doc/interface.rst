@@ -556,10 +556,11 @@ high (section 3.4), NOT_READY can be answered up to the second ``ring_clk``
 edge after X + 3, or the third if a synchronizer resolves late, and frames
 are answered normally from the edge after that.
 A core reset too short to be seen at a ``ring_clk`` edge is still carried
-to every stop. NOT_READY can then be answered up to the seventh
-``ring_clk`` edge after E1 + 3, and frames are answered normally from the
-edge after that. Until the ring side is cleared, a frame is answered
-as before the reset (BUSY, or DONE for a command completed before it).
+to every stop. After every core reset, NOT_READY can also be answered up
+to the seventh ``ring_clk`` edge after E1 + 3 where that edge is later, and
+frames are answered normally from the edge after it. Until the ring side
+is cleared, a frame is answered as before the reset (BUSY, or DONE for a
+command completed before it).
 
 A command taken before the core reset entered may or may not have been
 executed, and it is not answered. This includes a node write that is
