@@ -77,3 +77,4 @@ ms-20,flow_classifier,01f3228,eco,,,,,,,"make release NUM_CORES=7 on ms-19's bui
 eco-f1,flow_classifier,d624c6a,eco,,,,,303,,"final top of ms-18: its ECO route ended with 303 router faults after DRT-1231 and a route of every net from the guides; sign-off routing and DRC pass; drt::check_drc 136 faults (no short); route_fix.tcl rerouted the 51 named nets, router 0 faults, check_drc 91; open, script out of the flow (e9ba2f3)"
 ms-21,flow_classifier,d624c6a,signoff,0.0189,0,0.0042,0,0,1974.9,"make signoff NUM_CORES=7 SIGNOFF_FLAGS=--record from a clean clone on ms-20's base levels, exit 0 in 3,096 s: SIGNOFF PASS tree_engine (27 items) and flow_classifier (28 items); top setup +18.9 ps at SS, hold +4.2 ps at FF, desc_ready output setup +79.5 ps; ECO second pass found no miss (+3.9 ps); every own check exit 0 (flat +22.0/+4.2 ps); handoff, model (24.7 ps) and SDC checks exit 0; release base-1.2"
 ms-22,flow_classifier,e9ba2f3,signoff,0.0186,0,0.0043,,303,2008.0,"make signoff REVISION=final NUM_CORES=7 SIGNOFF_FLAGS=--record from a clean clone on ms-18's final levels and ms-21's base levels, exit 0 in 1,913 s: SIGNOFF PASS tree_engine_final (28) and flow_classifier_final (29, frozen 0 changes); top setup +18.6 ps, hold +4.3 ps, desc_ready +104.3 ps; own checks exit 0 (flat +24.9/+4.3 ps, ports 1.58 um 0.27 fF); handoff, model (4.3 ps) and SDC checks exit 0; release 1.2; drc column: router faults left by the ECO route (sign-off DRC passes), eco-f1"
+bt-1,flow_classifier,d69328d,bench,,,,,,,"signoff run --only design,bench of flow_classifier.toml and flow_classifier_final.toml, one after the other, machine otherwise idle: bench 16 of 16 pass in 18.4 s (base) and 28.8 s (final)"
